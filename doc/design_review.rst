@@ -1,0 +1,156 @@
+Design Review
+=============
+
+The architecture was reviewed against the requirements before design work began, and again when
+the command scoreboard, fault order and slot count were changed. Each row gives a failing case that
+was shown on the plan, its severity, the fix or the reason for none, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument, and flow runs by their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Back-to-back 16-row load tiles at a 47-cycle round trip hold a context about 80 cycles, so
+       four contexts cap the rate near 0.86 lines a cycle.
+     - Serious
+     - Eight command contexts.
+     - ``workload``
+   * - R2
+     - The round trip was counted as the slot sees it, so 48 slots gave 923 lines per 1000 cycles
+       at a 48-cycle pin round trip.
+     - Serious
+     - The round trip is counted at the pins. The slot count was later settled by S4.
+     - ``workload``, ``slow_l1``
+   * - R3
+     - A store from register 2 after a load into it read the old rows, and two loads into register
+       2 could be written out of order when the older one missed.
+     - Serious
+     - A tile register scoreboard, later derived from the command contexts (S1, S2).
+     - ``scoreboard``
+   * - R4
+     - A store piece joined a slot whose staging read had started (32-byte rows at stride 0 or 32)
+       and sent old data under the new mask.
+     - Serious
+     - A store slot closes to joins when it is picked, and its staging read follows its last
+       join's staging write.
+     - ``make model``, ``coalesce``
+   * - R5
+     - A load piece joined a slot in the cycle its response freed it, and the row never completed.
+     - Serious
+     - The piece waits on the merge entry, which keeps the line until every piece on it has
+       drained.
+     - ``make model``, ``coalesce``
+   * - R6
+     - Credits sent just after reset were dropped, and a reset of the engine alone with all credits
+       held left none.
+     - Serious
+     - The engine, its L1 port and its walker are reset together, and credits pass through the
+       reset's retiming.
+     - ``reset``
+   * - R7
+     - Row 5 faulted while row 3 still waited for its walk, was reported first, and row 3 was lost
+       on restart.
+     - Serious
+     - Rows allocate strictly in order and faults are taken at allocation, so the reported row is
+       the first that faults.
+     - ``faults``
+   * - R8
+     - A store held valid on dispatch across a fault completion was accepted and reached memory.
+     - Serious
+     - A sticky flush, cleared only by a fault-clear write.
+     - ``faults``
+   * - R9
+     - A store after a TLB invalidation was translated with the old entry while an earlier load
+       stalled on slots.
+     - Serious
+     - A configuration packet is a barrier to generation, translation and walks.
+     - ``config``
+   * - R10
+     - Four 28 um macros in a column need 118 um with halos in a 115 um half-height, and the
+       columns walled off M2 and M4.
+     - Serious
+     - Each buffer is an array of four columns of two macros with channels between them.
+     - floorplan, global route
+   * - R11
+     - A split row missed the 6-cycle drain bound, because both lines were read through one port.
+     - Serious
+     - The piece that completes the row goes from the response register straight to the aligner.
+     - ``split``
+   * - R12
+     - Static drop was judged at TT, where the macros draw less current and leakage is about seven
+       times lower than at SS.
+     - Serious
+     - Drop and power are judged at SS. Feeding from bumps was not taken up, because the block is
+       fed by the core's M9 mesh.
+     - power grid, sign-off IR drop
+   * - R13
+     - The 576 store path wires could not cross the keep-out, since M6 is the only horizontal layer
+       over it.
+     - Minor
+     - The store path goes round the keep-out.
+     - global route
+   * - R14
+     - Skew was balanced only at the west and east port registers.
+     - Minor
+     - The tree is balanced to the port registers on every edge.
+     - clock tree, sign-off skew
+   * - R15
+     - The placed estimate left out hold buffers on 3,100 macro inputs with 50 ps hold times.
+     - Minor
+     - The slot count is chosen from the placed estimate and checked on the first routed layout.
+     - route
+   * - R16
+     - Eight rows in one missing page walked it eight times.
+     - Minor
+     - A queued miss to the page being walked waits for its refill.
+     - ``tlb``
+   * - R17
+     - Ready and valid outputs could stay high in the first cycles of reset.
+     - Minor
+     - They are low from the edge after reset is first sampled.
+     - ``reset``
+   * - R18
+     - A fault on piece 1 of a page-crossing row reported the row's address, in the mapped page.
+     - Minor
+     - The faulting piece's address is reported.
+     - ``faults``
+   * - R19
+     - Registers with reset values behind an off clock gate were not reset.
+     - Minor
+     - The internal reset forces every gate enable on.
+     - ``reset``
+   * - S1
+     - A store read its tile row before an older load to that row had allocated, so no pending bit
+       was set.
+     - Serious
+     - The scoreboard is derived from the command contexts, and rows of a load count as unfinished
+       before they allocate.
+     - ``scoreboard``
+   * - S2
+     - One pending bit for each row cannot track two loads to that row in flight.
+     - Serious
+     - The same fix. Loads to one row are written in command order.
+     - ``scoreboard``
+   * - S3
+     - A younger command's lookahead fault while an older command is still running.
+     - None
+     - Cannot occur. Faults are taken in order at allocation, and younger rows never allocate
+       before older ones.
+     - ``faults``, ``random``
+   * - S4
+     - A slot is reused after R + 2 cycles, so 48 slots give 980 lines per 1000 cycles at a
+       47-cycle round trip.
+     - Serious
+     - The queue has ``SLOTS`` + 2 slots.
+     - ``workload``, ``slow_l1``
+   * - S5
+     - A store used a translation walked for a load.
+     - Serious
+     - Each entry keeps a store-walked bit, and a store that hits a load walk walks again.
+     - ``tlb``
