@@ -1,0 +1,73 @@
+module tma_faults (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        fault_valid,
+  input  logic [2:0]  fault_ctx,
+  input  logic [3:0]  fault_index,
+  input  logic [47:0] fault_va,
+  input  logic        fault_piece,
+  input  logic [1:0]  fault_cause,
+
+  input  logic        flush_clear,
+  input  logic        record_done,
+
+  output logic        kill,
+  output logic        flush,
+  output logic        record_valid,
+  output logic [2:0]  record_ctx,
+  output logic [3:0]  record_row,
+  output logic [47:0] record_addr,
+  output logic [1:0]  record_cause
+);
+
+  logic        capture;
+  logic [47:0] record_va;
+  logic        record_piece;
+
+  // only the oldest fault counts, later ones are behind the kill
+  assign capture = fault_valid && !record_valid && !flush;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kill <= 1'b0;
+      flush <= 1'b0;
+      record_valid <= 1'b0;
+    end else begin
+      kill <= capture;
+      if (capture) begin
+        flush <= 1'b1;
+      end else if (flush_clear) begin
+        flush <= 1'b0;
+      end
+      if (capture) begin
+        record_valid <= 1'b1;
+      end else if (record_done) begin
+        record_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      record_ctx <= fault_ctx;
+      record_row <= fault_index;
+      record_va <= fault_va;
+      record_piece <= fault_piece;
+      record_cause <= fault_cause;
+    end
+  end
+
+  // piece 1 starts at the next line boundary
+  always_ff @(posedge clk) begin
+    if (record_piece) begin
+      record_addr <= {record_va[47:6] + 42'd1, 6'b0};
+    end else begin
+      record_addr <= record_va;
+    end
+  end
+
+  a_kill_one_cycle : assert property (@(posedge clk) disable iff (rst) kill |=> !kill);
+  a_done_after_record : assert property (@(posedge clk) disable iff (rst) record_done |-> record_valid && !kill);
+
+endmodule

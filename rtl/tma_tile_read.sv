@@ -1,0 +1,277 @@
+module tma_tile_read (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rst_early,
+  input  logic         test_enable,
+  input  logic         kill,
+
+  input  logic         xl_valid,
+  output logic         xl_ready,
+  input  logic [2:0]   xl_ctx,
+  input  logic [3:0]   xl_index,
+  input  logic         xl_store,
+  input  logic [47:0]  xl_va,
+  input  logic [6:0]   xl_bytes,
+  input  logic         xl_split,
+  input  logic [45:0]  xl_line0,
+  input  logic [45:0]  xl_line1,
+  input  logic         xl_fault,
+  input  logic         xl_fault_piece,
+  input  logic [1:0]   xl_fault_cause,
+
+  output logic [2:0]   read_check_ctx,
+  output logic [3:0]   read_check_row,
+  input  logic         store_read_ok,
+  input  logic [2:0]   read_check_treg,
+
+  output logic         trf_rd_valid,
+  input  logic         trf_rd_ready,
+  output logic [2:0]   trf_rd_treg,
+  output logic [3:0]   trf_rd_row,
+  input  logic [511:0] trf_rd_data,
+
+  output logic         al_valid,
+  input  logic         al_ready,
+  output logic [2:0]   al_ctx,
+  output logic [3:0]   al_index,
+  output logic         al_store,
+  output logic [2:0]   al_treg,
+  output logic [5:0]   al_offset,
+  output logic [6:0]   al_bytes,
+  output logic         al_split,
+  output logic [45:0]  al_line0,
+  output logic [45:0]  al_line1,
+  output logic [511:0] al_data,
+  output logic [63:0]  al_mask0,
+  output logic [63:0]  al_mask1,
+
+  output logic         fault_valid,
+  output logic [2:0]   fault_ctx,
+  output logic [3:0]   fault_index,
+  output logic [47:0]  fault_va,
+  output logic         fault_piece,
+  output logic [1:0]   fault_cause
+);
+
+  // rows between the read request and the queue head, which the aligner cannot stall
+  localparam int DEPTH = 6;
+
+  typedef struct packed {
+    logic [2:0]  ctx;
+    logic [3:0]  index;
+    logic        store;
+    logic [2:0]  treg;
+    logic [47:0] va;
+    logic [6:0]  bytes;
+    logic        split;
+    logic [45:0] line0;
+    logic [45:0] line1;
+    logic        fault;
+    logic        piece;
+    logic [1:0]  cause;
+  } row_t;
+
+  row_t        incoming;
+  row_t        held [2];
+  logic [1:0]  held_count;
+  logic        held_push;
+  logic        held_pop;
+
+  row_t        request;
+  logic        request_valid;
+  logic        request_read;
+  logic        request_advance;
+  logic        head_needs_read;
+  logic        head_move;
+
+  row_t        stage [4];
+  logic [3:0]  stage_valid;
+  logic [511:0] read_data;
+
+  logic        align_valid;
+  logic [511:0] align_data;
+  logic [63:0] align_mask0;
+  logic [63:0] align_mask1;
+
+  row_t        queue [DEPTH];
+  logic [511:0] queue_data [DEPTH];
+  logic [63:0] queue_mask0 [DEPTH];
+  logic [63:0] queue_mask1 [DEPTH];
+  logic [2:0]  queue_count;
+  logic [2:0]  occupied;
+  logic        queue_push;
+  logic        queue_pop;
+  logic [2:0]  queue_write;
+  logic        halt;
+
+  always_comb begin
+    incoming.ctx = xl_ctx;
+    incoming.index = xl_index;
+    incoming.store = xl_store;
+    incoming.treg = '0;
+    incoming.va = xl_va;
+    incoming.bytes = xl_bytes;
+    incoming.split = xl_split;
+    incoming.line0 = xl_line0;
+    incoming.line1 = xl_line1;
+    incoming.fault = xl_fault;
+    incoming.piece = xl_fault_piece;
+    incoming.cause = xl_fault_cause;
+  end
+
+  // two-entry input buffer, so xl_ready comes from the count alone
+  assign xl_ready = held_count != 2'd2;
+  assign held_push = xl_valid && xl_ready && !kill;
+  assign held_pop = head_move;
+
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      held_count <= '0;
+    end else begin
+      held_count <= held_count + {1'b0, held_push} - {1'b0, held_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_pop) begin
+      held[0] <= held_count == 2'd2 ? held[1] : incoming;
+    end else if (held_push && held_count == 2'd0) begin
+      held[0] <= incoming;
+    end
+    if (held_push && (held_count == 2'd2 || (held_count == 2'd1 && !held_pop))) begin
+      held[1] <= incoming;
+    end
+  end
+
+  // scoreboard check and read request
+  assign read_check_ctx = held[0].ctx;
+  assign read_check_row = held[0].index;
+  assign head_needs_read = held[0].store && !held[0].fault;
+  assign request_advance = request_valid && (!request_read || (trf_rd_valid && trf_rd_ready));
+  assign queue_pop = (al_valid && al_ready) || fault_valid;
+  assign head_move = held_count != 2'd0 && !halt && !kill && (!request_valid || request_advance) && (!head_needs_read || store_read_ok) && (occupied < 3'(DEPTH) || queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      request_valid <= 1'b0;
+      request_read <= 1'b0;
+    end else if (head_move) begin
+      request_valid <= 1'b1;
+      request_read <= head_needs_read;
+    end else if (request_advance) begin
+      request_valid <= 1'b0;
+      request_read <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rst_early || kill) begin
+      trf_rd_valid <= 1'b0;
+    end else if (head_move) begin
+      trf_rd_valid <= head_needs_read;
+    end else if (request_advance) begin
+      trf_rd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_move) begin
+      request <= held[0];
+      request.treg <= read_check_treg;
+      trf_rd_treg <= read_check_treg;
+      trf_rd_row <= held[0].index;
+    end
+  end
+
+  // fixed latency through the read and the aligner
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[2:0], request_advance};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage[0] <= request;
+    stage[1] <= stage[0];
+    stage[2] <= stage[1];
+    stage[3] <= stage[2];
+    read_data <= trf_rd_data;
+  end
+
+  tma_store_align u_store_align (
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .in_valid    (stage_valid[1] && stage[1].store && !stage[1].fault),
+    .row_data    (read_data),
+    .offset      (stage[1].va[5:0]),
+    .bytes       (stage[1].bytes),
+    .out_valid   (align_valid),
+    .line_data   (align_data),
+    .mask0       (align_mask0),
+    .mask1       (align_mask1)
+  );
+
+  // allocation queue, head in entry 0
+  assign queue_push = stage_valid[3];
+  assign queue_write = queue_pop ? queue_count - 3'd1 : queue_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      queue_count <= '0;
+      occupied <= '0;
+      halt <= 1'b0;
+    end else begin
+      queue_count <= queue_count + {2'b0, queue_push} - {2'b0, queue_pop};
+      occupied <= occupied + {2'b0, head_move} - {2'b0, queue_pop};
+      if (fault_valid) begin
+        halt <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (queue_push && queue_write == 3'(i)) begin
+        queue[i] <= stage[3];
+        queue_data[i] <= align_data;
+        queue_mask0[i] <= align_mask0;
+        queue_mask1[i] <= align_mask1;
+      end else if (queue_pop && i < DEPTH - 1) begin
+        queue[i] <= queue[(i + 1) % DEPTH];
+        queue_data[i] <= queue_data[(i + 1) % DEPTH];
+        queue_mask0[i] <= queue_mask0[(i + 1) % DEPTH];
+        queue_mask1[i] <= queue_mask1[(i + 1) % DEPTH];
+      end
+    end
+  end
+
+  assign al_valid = queue_count != 3'd0 && !queue[0].fault && !halt;
+  assign al_ctx = queue[0].ctx;
+  assign al_index = queue[0].index;
+  assign al_store = queue[0].store;
+  assign al_treg = queue[0].treg;
+  assign al_offset = queue[0].va[5:0];
+  assign al_bytes = queue[0].bytes;
+  assign al_split = queue[0].split;
+  assign al_line0 = queue[0].line0;
+  assign al_line1 = queue[0].line1;
+  assign al_data = queue_data[0];
+  assign al_mask0 = queue_mask0[0];
+  assign al_mask1 = queue_mask1[0];
+
+  // a faulted row leaves only from the head, then the queue waits for the kill
+  assign fault_valid = queue_count != 3'd0 && queue[0].fault && !halt;
+  assign fault_ctx = queue[0].ctx;
+  assign fault_index = queue[0].index;
+  assign fault_va = queue[0].va;
+  assign fault_piece = queue[0].piece;
+  assign fault_cause = queue[0].cause;
+
+  // checks
+  a_queue_bound : assert property (@(posedge clk) disable iff (rst) occupied <= 3'(DEPTH) && queue_count <= occupied);
+  a_align_in_step : assert property (@(posedge clk) disable iff (rst) stage_valid[3] && stage[3].store && !stage[3].fault |-> align_valid);
+
+endmodule
