@@ -1,0 +1,64 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# taps, with rows cut round the macros
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# starting utilization: cells, taps and macros over the core less the keep-out
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+set free [expr {double([$core dx]) * [$core dy] - $keepout_size * $keepout_size * $dbu * $dbu}]
+puts [format "utilization: %.2f%% of %.1f um2" [expr {100 * $used / $free}] [expr {$free / $dbu / $dbu}]]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M5 to M7 straps may take at most a tenth of the tracks
+set straps {
+  M5 0.120 5.40 0.30
+  M6 0.288 8.64 0.51
+  M7 0.544 12.96 1.00
+  M8 1.600 10.80 2.00
+  M9 1.600 10.80 2.00
+}
+set track_pitch {M5 0.048 M6 0.064 M7 0.064}
+foreach {layer width pitch offset} $straps {
+  if {![dict exists $track_pitch $layer]} continue
+  set track [dict get $track_pitch $layer]
+  set share [expr {2 * ceil($width / $track + 1) * $track / $pitch}]
+  puts [format "straps on %s: %.1f%% of the tracks" $layer [expr {100 * $share}]]
+  if {$share > $strap_share_limit} {
+    error "straps on $layer take more than [expr {100 * $strap_share_limit}]% of the tracks"
+  }
+}
+
+# rails, straps and a mesh on M8 and M9, whose M9 straps are the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach {layer width pitch offset} $straps {
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
+    -spacing [expr {$pitch / 2 - $width}]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# default via arrays break the deck's cut spacing from V6 up
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macros: their M4 supply bars meet the M5 straps over them
+define_pdn_grid -name macros -macro -cells {fakeram_32x46 fakeregfile_64x64} -halo $macro_halo \
+  -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,116 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# signal routing up to M7; M8 and M9 carry power only, and M1 only the cells' own pins
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# global placement; the placer may weight nets by slack but changes no cell, so that the netlist
+# written after stitching is exactly the synthesized one with scan
+global_placement -density $place_density -timing_driven -routability_driven -keep_resize_below_overflow 0
+
+# scan chains: sixteen strips of near-equal flip-flop count from west to east; each chain runs
+# north through the west half of its strip and back south through the east half
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set chains 16
+set count [llength $flops]
+
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# cells left driving nothing once a scan output is taken from its tie
+proc remove_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dangling $input
+    }
+  }
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+  set half [expr {[llength $strip] / 2}]
+  set order [concat [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net [$inst findITerm QN] "[$inst getName]_scan"]
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie [$scan_out getNet]
+  $scan_out disconnect
+  if {$tie ne "NULL"} {
+    remove_dangling $tie
+  }
+  $scan_out connect $previous
+  puts "scan chain $chain: [llength $order] flip-flops"
+}
+
+# the scan-inserted netlist, before any repair buffer
+write_verilog $result_dir/tma_scan.v
+
+# electrical and timing repair at placement, ideal clocks
+# scan_en is freed while ports are buffered and nets repaired, so that it gets a port buffer and
+# a buffer tree for shift; setup is then repaired in functional mode, where it is held low
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+detailed_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end > $result_dir/2_place_ends.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} > $result_dir/2_place_paths.rpt
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "placed: %d instances, %d cells, SLVT %.1f%%" [llength [$block getInsts]] $cells [expr {100.0 * $slvt / $cells}]]

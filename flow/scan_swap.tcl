@@ -1,0 +1,29 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# every DFFHQN becomes the SDFH of the same drive and threshold, under the same name; SE goes to
+# scan_en now, SI is tied at stitching
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+    lappend flops $inst SDFHx${drive}_ASAP7_75t_$vt
+  }
+}
+foreach {inst twin} $flops {
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $pin $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
+  foreach {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm SE] connect $scan_enable
+}
+puts "scan swap: [expr {[llength $flops] / 2}] flip-flops"

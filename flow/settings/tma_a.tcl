@@ -1,0 +1,35 @@
+# revision A: 61% starting utilization in a die twice as tall as wide
+
+# floorplan; a die width of 0 is solved from the utilization, and a reference width of 0 is the
+# die width, which places the keep-out, the macros and the west, north and south pins
+set die_width 0.0
+set utilization 0.61
+set aspect_ratio 2.0
+set core_margin 1.08
+set reference_width 0.0
+set east_strip 0.05
+
+# monitor keep-out, centred at shares of the reference die
+set keepout_size 18.0
+set keepout_x 0.40
+set keepout_y 0.65
+
+# macros
+set macro_halo 1.08
+set macro_channel 4.32
+set array_row_channel 6.48
+set merge_array_x 0.38
+set merge_array_y 0.21
+set staging_array_gap 4.32
+set tlb_bank_gap 17.28
+set tlb_y_from_top 15.12
+
+# pins
+set pin_edge_margin 4.0
+
+# power grid and taps
+set tap_distance 25.0
+set strap_share_limit 0.10
+
+# placement
+set place_density 0.70
