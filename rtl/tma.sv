@@ -1,5 +1,5 @@
 module tma #(
-  parameter int SLOTS = 48
+  parameter int SLOTS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -137,6 +137,7 @@ module tma #(
   logic        xl_fault;
   logic        xl_fault_piece;
   logic [1:0]  xl_fault_cause;
+  logic        tile_read_empty;
 
   // scoreboard
   logic [2:0]   read_check_ctx;
@@ -267,38 +268,40 @@ module tma #(
   );
 
   tma_rag u_rag (
-    .clk            (clk),
-    .rst            (rst),
-    .pkt_valid      (pkt_valid),
-    .pkt_ready      (pkt_ready),
-    .pkt_ctx        (pkt_ctx),
-    .pkt_op         (pkt_op),
-    .pkt_base       (pkt_base),
-    .pkt_stride     (pkt_stride),
-    .pkt_rows       (pkt_rows),
-    .pkt_bytes      (pkt_bytes),
-    .pkt_start      (pkt_start),
-    .context_stale  (context_stale),
-    .oldest_ctx     (oldest_ctx),
-    .flush          (flush),
-    .kill           (kill),
-    .tla_busy       (tla_busy),
-    .skip_valid     (skip_valid),
-    .skip_ctx       (skip_ctx),
-    .config_valid   (config_valid),
-    .config_ctx     (config_ctx),
-    .config_write   (config_write),
-    .config_address (config_address),
-    .config_data    (config_data),
-    .flush_clear    (flush_clear),
-    .row_valid      (row_valid),
-    .row_ready      (row_ready),
-    .row_ctx        (row_ctx),
-    .row_index      (row_index),
-    .row_store      (row_store),
-    .row_va         (row_va),
-    .row_bytes      (row_bytes),
-    .row_last       (row_last)
+    .clk             (clk),
+    .rst             (rst),
+    .pkt_valid       (pkt_valid),
+    .pkt_ready       (pkt_ready),
+    .pkt_ctx         (pkt_ctx),
+    .pkt_op          (pkt_op),
+    .pkt_base        (pkt_base),
+    .pkt_stride      (pkt_stride),
+    .pkt_rows        (pkt_rows),
+    .pkt_bytes       (pkt_bytes),
+    .pkt_start       (pkt_start),
+    .context_stale   (context_stale),
+    .oldest_ctx      (oldest_ctx),
+    .flush           (flush),
+    .kill            (kill),
+    .tla_busy        (tla_busy),
+    .xl_valid        (xl_valid),
+    .tile_read_empty (tile_read_empty),
+    .skip_valid      (skip_valid),
+    .skip_ctx        (skip_ctx),
+    .config_valid    (config_valid),
+    .config_ctx      (config_ctx),
+    .config_write    (config_write),
+    .config_address  (config_address),
+    .config_data     (config_data),
+    .flush_clear     (flush_clear),
+    .row_valid       (row_valid),
+    .row_ready       (row_ready),
+    .row_ctx         (row_ctx),
+    .row_index       (row_index),
+    .row_store       (row_store),
+    .row_va          (row_va),
+    .row_bytes       (row_bytes),
+    .row_last        (row_last)
   );
 
   tma_tla u_tla (
@@ -390,7 +393,8 @@ module tma #(
     .fault_index     (fault_index),
     .fault_va        (fault_va),
     .fault_piece     (fault_piece),
-    .fault_cause     (fault_cause)
+    .fault_cause     (fault_cause),
+    .empty           (tile_read_empty)
   );
 
   tma_faults u_faults (

@@ -243,7 +243,8 @@ module tma_cmd (
   end
 
   // context flags
-  // a kill drops every row of the packets already taken behind the faulting one, so they complete as flushed
+  // a kill drops every row of the packets already taken behind the faulting one, so they complete as flushed,
+  // empty commands included
   logic [7:0] is_access;
   logic [7:0] all_finished;
   logic [7:0] faulted;
@@ -259,7 +260,7 @@ module tma_cmd (
       all_finished[c] = finished[c] == expected[c];
       faulted[c] = record_valid && record_ctx == 3'(c);
       fault_finished[c] = finished[c] == (expected[c] & fault_rows);
-      kill_flush[c] = kill && busy[c] && taken[c] && older[c][record_ctx] && !configured[c] && !(is_access[c] && all_finished[c]);
+      kill_flush[c] = kill && busy[c] && taken[c] && older[c][record_ctx];
       skip_vec[c] = skip_valid && skip_ctx == 3'(c);
       config_vec[c] = config_valid && config_ctx == 3'(c);
       complete_next[c] = busy[c] && !release_vec[c] && (flushed[c] || configured[c] || (is_access[c] && taken[c] && !faulted[c] && all_finished[c]) || (faulted[c] && fault_finished[c] && !tla_busy));
@@ -346,11 +347,15 @@ module tma_cmd (
 
   // configuration registers
   logic [47:0] lines;
+  logic [23:0] lines_low;
+  logic [23:0] lines_high;
+  logic        lines_low_full;
+
+  assign lines = {lines_high, lines_low};
 
   always_comb begin
     case (config_address)
       12'h000: config_read_data = {32'h0, asid};
-      12'h010: config_read_data = {47'h0, flush};
       12'h018: config_read_data = {32'h0, slot_count, 8'h01};
       12'h020: config_read_data = lines;
       default: config_read_data = '0;
@@ -361,14 +366,27 @@ module tma_cmd (
     if (rst) begin
       asid <= '0;
       tlb_invalidate <= 1'b0;
-      lines <= '0;
     end else begin
       tlb_invalidate <= config_valid && config_write && config_address == 12'h008;
       if (config_valid && config_write && config_address == 12'h000) begin
         asid <= config_data;
       end
-      if (line_event) begin
-        lines <= lines + 48'd1;
+    end
+  end
+
+  // lines counter in two halves
+  // the carry into the upper half is decided a cycle early, so both halves change at the same edge
+  // and a read never sees a half-carried count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lines_low <= '0;
+      lines_high <= '0;
+      lines_low_full <= 1'b0;
+    end else if (line_event) begin
+      lines_low <= lines_low + 24'd1;
+      lines_low_full <= lines_low == 24'hff_fffe;
+      if (lines_low_full) begin
+        lines_high <= lines_high + 24'd1;
       end
     end
   end
@@ -447,9 +465,11 @@ module tma_cmd (
 
   // checks
   a_ready_low_in_reset : assert property (@(posedge clk) (rst || rst_early) |=> !dsp_ready);
-  a_allocate_free : assert property (@(posedge clk) disable iff (rst) in_valid |-> !busy[alloc_ptr]);
-  a_complete_in_order : assert property (@(posedge clk) disable iff (rst) (complete & ~busy) == 8'h0);
-  a_release_counted : assert property (@(posedge clk) disable iff (rst) release_now |-> occupied != 4'd0);
-  a_context_count : assert property (@(posedge clk) disable iff (rst) occupied <= 4'd8);
+  a_allocate_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid |-> !busy[alloc_ptr]);
+  a_complete_in_order : assert property (@(posedge clk) disable iff (rst !== 1'b0) (complete & ~busy) == 8'h0);
+  a_release_counted : assert property (@(posedge clk) disable iff (rst !== 1'b0) release_now |-> occupied != 4'd0);
+  a_context_count : assert property (@(posedge clk) disable iff (rst !== 1'b0) occupied <= 4'd8);
+  a_flush_read_zero : assert property (@(posedge clk) disable iff (rst !== 1'b0) config_valid && !config_write && config_address == 12'h010 |-> !flush);
+  a_lines_carry : assert property (@(posedge clk) disable iff (rst !== 1'b0) lines_low_full == (lines_low == 24'hff_ffff));
 
 endmodule

@@ -24,6 +24,7 @@ module tma_faults (
   logic        capture;
   logic [47:0] record_va;
   logic        record_piece;
+  logic        record_low_full;
 
   // only the oldest fault counts, later ones are behind the kill
   assign capture = fault_valid && !record_valid && !flush;
@@ -54,20 +55,24 @@ module tma_faults (
       record_row <= fault_index;
       record_va <= fault_va;
       record_piece <= fault_piece;
+      record_low_full <= &fault_va[26:6];
       record_cause <= fault_cause;
     end
   end
 
   // piece 1 starts at the next line boundary
+  // the line number adds in two halves, with the carry between them found at capture
   always_ff @(posedge clk) begin
     if (record_piece) begin
-      record_addr <= {record_va[47:6] + 42'd1, 6'b0};
+      record_addr[26:6] <= record_va[26:6] + 21'd1;
+      record_addr[47:27] <= record_va[47:27] + {20'h0, record_low_full};
+      record_addr[5:0] <= 6'b0;
     end else begin
       record_addr <= record_va;
     end
   end
 
-  a_kill_one_cycle : assert property (@(posedge clk) disable iff (rst) kill |=> !kill);
-  a_done_after_record : assert property (@(posedge clk) disable iff (rst) record_done |-> record_valid && !kill);
+  a_kill_one_cycle : assert property (@(posedge clk) disable iff (rst !== 1'b0) kill |=> !kill);
+  a_done_after_record : assert property (@(posedge clk) disable iff (rst !== 1'b0) record_done |-> record_valid && !kill);
 
 endmodule

@@ -17,6 +17,8 @@ module tma_rag (
   input  logic        flush,
   input  logic        kill,
   input  logic        tla_busy,
+  input  logic        xl_valid,
+  input  logic        tile_read_empty,
 
   output logic        skip_valid,
   output logic [2:0]  skip_ctx,
@@ -63,7 +65,9 @@ module tma_rag (
   logic        first_valid;
   logic [2:0]  first_ctx;
   logic        first_store;
-  logic [47:0] first_va;
+  logic [23:0] first_low;
+  logic        first_low_carry;
+  logic [23:0] first_high;
   logic [47:0] first_stride;
   logic [6:0]  first_bytes;
   logic [3:0]  first_start;
@@ -72,6 +76,8 @@ module tma_rag (
 
   // row generation
   logic [47:0] row_stride;
+  logic [23:0] row_next_low;
+  logic        row_next_carry;
   logic [3:0]  row_last_index;
 
   logic        take_config;
@@ -80,6 +86,8 @@ module tma_rag (
   logic        take_oldest;
   logic        pipeline_empty;
   logic        idle_before;
+  logic        drained;
+  logic        drained_before;
   logic        barrier;
   logic        run_config;
   logic        run_skip;
@@ -95,8 +103,12 @@ module tma_rag (
   assign take_stale = context_stale[take_ctx];
   assign take_oldest = take_ctx == oldest_ctx;
   assign pipeline_empty = !product_valid && !first_valid && !row_valid;
-  // one idle cycle first, so that a row just taken by the lookahead shows in its busy flag
-  assign barrier = pipeline_empty && idle_before && !tla_busy;
+  assign drained = !tla_busy && !xl_valid && tile_read_empty;
+
+  // every earlier row must have passed the allocation point, so that its fault is found first.
+  // both conditions must hold for two cycles: a row just taken by the lookahead shows in its busy
+  // flag a cycle late, and a translated row waits a cycle in the lookahead before xl_valid rises.
+  assign barrier = pipeline_empty && idle_before && drained && drained_before;
 
   // packet decision
   always_comb begin
@@ -140,6 +152,7 @@ module tma_rag (
       product_valid <= 1'b0;
       first_valid <= 1'b0;
       idle_before <= 1'b0;
+      drained_before <= 1'b0;
     end else begin
       if (pkt_ready) begin
         take_valid <= pkt_valid;
@@ -155,6 +168,7 @@ module tma_rag (
         first_valid <= 1'b0;
       end
       idle_before <= pipeline_empty;
+      drained_before <= drained;
     end
   end
 
@@ -205,7 +219,8 @@ module tma_rag (
     if (product_move) begin
       first_ctx <= product_ctx;
       first_store <= product_store;
-      first_va <= product_sum + product_carry;
+      {first_low_carry, first_low} <= {1'b0, product_sum[23:0]} + {1'b0, product_carry[23:0]};
+      first_high <= product_sum[47:24] + product_carry[47:24];
       first_stride <= product_stride;
       first_bytes <= product_bytes;
       first_start <= product_start;
@@ -215,6 +230,7 @@ module tma_rag (
   end
 
   // one row per cycle
+  // the address adds in two 24-bit halves, with the carry of the lower half worked out a row ahead
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       row_valid <= 1'b0;
@@ -230,13 +246,17 @@ module tma_rag (
   always_ff @(posedge clk) begin
     if (row_advance) begin
       if (row_valid && !row_last) begin
-        row_va <= row_va + row_stride;
+        row_va[23:0] <= row_next_low;
+        row_va[47:24] <= row_va[47:24] + row_stride[47:24] + {23'h0, row_next_carry};
+        {row_next_carry, row_next_low} <= {1'b0, row_next_low} + {1'b0, row_stride[23:0]};
         row_index <= row_index + 4'd1;
         row_last <= row_index + 4'd1 == row_last_index;
       end else begin
         row_ctx <= first_ctx;
         row_store <= first_store;
-        row_va <= first_va;
+        row_va[23:0] <= first_low;
+        row_va[47:24] <= first_high + {23'h0, first_low_carry};
+        {row_next_carry, row_next_low} <= {1'b0, first_low} + {1'b0, first_stride[23:0]};
         row_bytes <= first_bytes;
         row_index <= first_start;
         row_last <= first_start == first_last;
@@ -247,7 +267,8 @@ module tma_rag (
   end
 
   // checks
-  a_row_order : assert property (@(posedge clk) disable iff (rst || kill) row_valid && row_ready && !row_last |=> row_valid && row_index == $past(row_index) + 4'd1);
-  a_no_barrier_overlap : assert property (@(posedge clk) disable iff (rst) config_valid |-> pipeline_empty);
+  a_row_order : assert property (@(posedge clk) disable iff (rst !== 1'b0 || kill) row_valid && row_ready && !row_last |=> row_valid && row_index == $past(row_index) + 4'd1);
+  a_row_address : assert property (@(posedge clk) disable iff (rst !== 1'b0 || kill) row_valid && row_ready && !row_last |=> row_va == $past(row_va + row_stride));
+  a_no_barrier_overlap : assert property (@(posedge clk) disable iff (rst !== 1'b0) config_valid |-> pipeline_empty);
 
 endmodule

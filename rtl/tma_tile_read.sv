@@ -50,7 +50,8 @@ module tma_tile_read (
   output logic [3:0]   fault_index,
   output logic [47:0]  fault_va,
   output logic         fault_piece,
-  output logic [1:0]   fault_cause
+  output logic [1:0]   fault_cause,
+  output logic         empty
 );
 
   // rows between the read request and the queue head, which the aligner cannot stall
@@ -90,13 +91,10 @@ module tma_tile_read (
 
   logic        align_valid;
   logic [511:0] align_data;
-  logic [63:0] align_mask0;
-  logic [63:0] align_mask1;
+  logic [6:0]  head_end;
 
   row_t        queue [DEPTH];
   logic [511:0] queue_data [DEPTH];
-  logic [63:0] queue_mask0 [DEPTH];
-  logic [63:0] queue_mask1 [DEPTH];
   logic [2:0]  queue_count;
   logic [2:0]  occupied;
   logic        queue_push;
@@ -210,8 +208,8 @@ module tma_tile_read (
     .bytes       (stage[1].bytes),
     .out_valid   (align_valid),
     .line_data   (align_data),
-    .mask0       (align_mask0),
-    .mask1       (align_mask1)
+    .mask0       (),
+    .mask1       ()
   );
 
   // allocation queue, head in entry 0
@@ -237,13 +235,9 @@ module tma_tile_read (
       if (queue_push && queue_write == 3'(i)) begin
         queue[i] <= stage[3];
         queue_data[i] <= align_data;
-        queue_mask0[i] <= align_mask0;
-        queue_mask1[i] <= align_mask1;
       end else if (queue_pop && i < DEPTH - 1) begin
         queue[i] <= queue[(i + 1) % DEPTH];
         queue_data[i] <= queue_data[(i + 1) % DEPTH];
-        queue_mask0[i] <= queue_mask0[(i + 1) % DEPTH];
-        queue_mask1[i] <= queue_mask1[(i + 1) % DEPTH];
       end
     end
   end
@@ -259,8 +253,16 @@ module tma_tile_read (
   assign al_line0 = queue[0].line0;
   assign al_line1 = queue[0].line1;
   assign al_data = queue_data[0];
-  assign al_mask0 = queue_mask0[0];
-  assign al_mask1 = queue_mask1[0];
+
+  // byte masks from the head's offset and length, bytes at or above 64 go to the next line
+  assign head_end = {1'b0, queue[0].va[5:0]} + queue[0].bytes;
+
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      al_mask0[j] = 7'(j) >= {1'b0, queue[0].va[5:0]} && 7'(j) < head_end;
+      al_mask1[j] = 7'(j + 64) < head_end;
+    end
+  end
 
   // a faulted row leaves only from the head, then the queue waits for the kill
   assign fault_valid = queue_count != 3'd0 && queue[0].fault && !halt;
@@ -270,8 +272,11 @@ module tma_tile_read (
   assign fault_piece = queue[0].piece;
   assign fault_cause = queue[0].cause;
 
+  // nothing between the lookahead and the allocation point
+  assign empty = held_count == 2'd0 && occupied == 3'd0;
+
   // checks
-  a_queue_bound : assert property (@(posedge clk) disable iff (rst) occupied <= 3'(DEPTH) && queue_count <= occupied);
-  a_align_in_step : assert property (@(posedge clk) disable iff (rst) stage_valid[3] && stage[3].store && !stage[3].fault |-> align_valid);
+  a_queue_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0) occupied <= 3'(DEPTH) && queue_count <= occupied);
+  a_align_in_step : assert property (@(posedge clk) disable iff (rst !== 1'b0) stage_valid[3] && stage[3].store && !stage[3].fault |-> align_valid);
 
 endmodule
