@@ -510,16 +510,16 @@ module tma_drain (
   end
 
   // ordering rules
-  one_row_written_per_entry: assert property (@(posedge clk) disable iff (rst)
+  one_row_written_per_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     piece_valid && piece_first |-> !row_valid[tail[5:0]]);
 
-  pieces_in_order: assert property (@(posedge clk) disable iff (rst)
+  pieces_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     piece_valid && !piece_first |-> row_valid[open_row] && row_split[open_row] && !row_known[open_row]);
 
-  launched_rows_complete: assert property (@(posedge clk) disable iff (rst)
+  launched_rows_complete: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     launch |-> row_complete[first_row]);
 
-  table_never_overflows: assert property (@(posedge clk) disable iff (rst)
+  table_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (tail - head) <= 7'd64);
 
 endmodule

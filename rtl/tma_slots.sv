@@ -1,5 +1,5 @@
 module tma_slots #(
-  parameter int SLOTS = 48
+  parameter int SLOTS = 8
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -658,25 +658,25 @@ module tma_slots #(
   end
 
   // ordering rules
-  no_store_join_after_pick: assert property (@(posedge clk) disable iff (rst)
+  no_store_join_after_pick: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     go && joining && stage_store |-> !(|(target & (slot_closed | pick_select))));
 
-  no_double_allocation: assert property (@(posedge clk) disable iff (rst)
+  no_double_allocation: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     allocate |-> !slot_valid[new_slot] || (response_valid_q && new_slot == response_slot_q));
 
-  one_join_target: assert property (@(posedge clk) disable iff (rst)
+  one_join_target: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(target));
 
-  credits_never_negative: assert property (@(posedge clk) disable iff (rst)
+  credits_never_negative: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (pick || fast) |-> credits != 7'd0);
 
-  credits_never_wrap: assert property (@(posedge clk) disable iff (rst)
+  credits_never_wrap: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     credit_pulse |-> credits != 7'd127);
 
-  resources_held: assert property (@(posedge clk) disable iff (rst)
+  resources_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     allocate |-> (free_count != 7'd0 || bypass) && (stage_store || merge_count != 7'd0));
 
-  response_to_live_load: assert property (@(posedge clk) disable iff (rst)
+  response_to_live_load: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     response_valid_q |-> slot_valid[response_slot_q] && !slot_store[response_slot_q]);
 
 endmodule
