@@ -267,7 +267,7 @@ module tma_rag (
   end
 
   // checks
-  a_row_order : assert property (@(posedge clk) disable iff (rst !== 1'b0 || kill) row_valid && row_ready && !row_last |=> row_valid && row_index == $past(row_index) + 4'd1);
+  a_row_order : assert property (@(posedge clk) disable iff (rst !== 1'b0) row_valid && row_ready && !row_last && !kill |=> kill || (row_valid && row_index == $past(row_index) + 4'd1));
   a_row_address : assert property (@(posedge clk) disable iff (rst !== 1'b0 || kill) row_valid && row_ready && !row_last |=> row_va == $past(row_va + row_stride));
   a_no_barrier_overlap : assert property (@(posedge clk) disable iff (rst !== 1'b0) config_valid |-> pipeline_empty);
 
