@@ -70,7 +70,7 @@ covers it. Bench runs are named by their ``+test`` argument, and flow runs by th
        stalled on slots.
      - Serious
      - A configuration packet is a barrier to generation, translation and walks.
-     - ``config``
+     - ``tlb``, ``config``
    * - R10
      - Four 28 um macros in a column need 118 um with halos in a 115 um half-height, and the
        columns walled off M2 and M4.
@@ -124,7 +124,7 @@ covers it. Bench runs are named by their ``+test`` argument, and flow runs by th
      - Registers with reset values behind an off clock gate were not reset.
      - Minor
      - The internal reset forces every gate enable on.
-     - ``reset``
+     - Four-state reset simulation of the RTL and the netlist
    * - S1
      - A store read its tile row before an older load to that row had allocated, so no pending bit
        was set.

@@ -12,7 +12,7 @@ All ports are synchronous to ``clk``. Every output is driven from a flip-flop, o
 two flip-flops. Every input is registered before use, except the three ready inputs
 (``ptw_req_ready``, ``trf_wr_ready`` and ``trf_rd_ready``), which go straight to handshake
 logic. Addresses are 48-bit virtual and 52-bit physical, lines are 64 bytes and pages are 4 KiB.
-``SLOTS`` is the build parameter of the request-slot queue (48 by default, 8 to 56 accepted), and
+``SLOTS`` is the build parameter of the request-slot queue (8 by default, 8 to 56 accepted), and
 ``ENTRIES`` = ``SLOTS`` + 2 is the number of slot numbers in use.
 
 Ports
@@ -255,17 +255,19 @@ The L1 request link is credit based. The engine counts credits, and the count is
 A request uses one credit, and the L1 returns one credit for each buffer place that it frees. The
 L1 returns its buffer depth as credits after reset, and the depth must be at most 127, the
 largest count the engine holds. ``l1_req_credit`` is retimed by two flip-flops, so a credit sampled
-at edge e can send a request on ``l1_req_valid`` from edge e + 3 at the earliest. A load request gets exactly one response
-with its slot number, and responses to different slots can come in any order. A slot number is
-never reused for a load request before the response to the previous load on it has arrived. The
-L1 must keep the order of requests to one line and must send no response for a store.
+at edge e can send a request on ``l1_req_valid`` from edge e + 3 at the earliest. A load request
+gets exactly one response with its slot number, and responses to different slots can come in any
+order. A slot number is never reused for a load request before the response to the previous load
+on it has arrived. The L1 must keep the order of requests to one line and must send no response
+for a store.
 
 Commands
 --------
 
 A load or store command moves the tile rows r = ``start`` to ``rows`` - 1 of register ``treg``. A
-command with ``start`` >= ``rows`` moves nothing and completes done with an empty mask. Row r has
-the virtual address A(r) = ``base`` + r * ``stride`` modulo 2\ :sup:`48` and ``bytes`` bytes.
+command with ``start`` >= ``rows`` moves nothing and completes done with an empty mask, unless it
+is flushed (see Faults and the flush). Row r has the virtual address A(r) = ``base`` + r *
+``stride`` modulo 2\ :sup:`48` and ``bytes`` bytes.
 
 * A load sets byte i of tile row r to memory byte A(r) + i for every i < ``bytes``, and to 0
   above.
@@ -429,25 +431,23 @@ A configuration packet addresses a register with ``dsp_base[11:0]``. A write tak
    * - 0x010
      - Fault clear
      - write
-     - A write clears the flush (see Faults and the flush). Reads return 1 while the flush is set,
-       else 0.
+     - A write clears the flush (see Faults and the flush). Reads return 0.
    * - 0x018
      - Identification
      - read
-     - {32'h0, 8'd\ ``SLOTS``, 8'h01}, which is 0x3001 at 48 slots.
+     - {32'h0, 8'd\ ``SLOTS``, 8'h01}, which is 0x0801 at 8 slots.
    * - 0x020
      - Lines
      - read
      - 48-bit count of L1 requests issued since reset, wrapping at 2\ :sup:`48`.
 
 A write to any other address, or to a read-only register, is ignored. A read of any other address
-returns 0. Because a read that reaches the engine while the flush is set completes as flushed, a
-read of address 0x010 that completes done returns 0.
+returns 0.
 
-A configuration packet is a barrier. It runs once every earlier command has been translated (no
-untranslated row in the lookahead, no walk outstanding and no row left in the row generator), and
-no row of a later packet is generated before it has run. Earlier commands can still be moving
-data when it runs. Its completion keeps dispatch order.
+A configuration packet is a barrier. It runs only once every row of every earlier command has
+passed the allocation point, that is, has been allocated into the slot queue or taken as a fault.
+No row of a later packet is generated before it has run. Earlier commands can still be moving data
+when it runs, and its completion keeps dispatch order.
 
 Faults and the flush
 --------------------
@@ -467,16 +467,21 @@ row of a younger command allocates before row F has reached the allocation point
 command never reports a fault while an older one is unfinished, and the flush never touches an
 older command.
 
+Every packet younger than the faulting command completes as flushed (status 2, mask 0), with or
+without rows and configuration packets included, up to the first fault-clear write that is not
+stale. No younger configuration packet can have run before the fault was found, because it waits
+until every row of every earlier command has passed the allocation point.
+
 While the flush is set, every packet that reaches the row generator completes as flushed, without
 effect, except a fault-clear write. A fault-clear write runs only when it is the oldest packet in
 the engine. It clears the flush and completes done. A fault-clear write when the flush is not set
 completes done and has no effect.
 
-Packets that were in the engine when the fault completion was sent are stale and complete as
-flushed, a stale fault-clear write included. A packet is stale when it was accepted at or before
-the edge at which ``cpl_valid`` of the fault completion rises. Dispatch therefore sends the
-fault-clear write after it has seen the fault completion, followed by the restarted command with
-``start`` = F.
+Let s be the edge at which the fault completion is sampled, with ``cpl_valid`` = 1 and
+``cpl_status`` = 1. A packet accepted at edge s - 1 or earlier is stale and completes as flushed,
+a stale fault-clear write included. A packet accepted at edge s or later is not stale. Dispatch
+therefore sends the fault-clear write once it has seen the fault completion, and then the
+restarted command with ``start`` = F.
 
 Ordering
 --------
@@ -526,13 +531,10 @@ order is free, the testbench must accept every order listed.
        store writes the row's contents from before the load.
    * - A fault with rows in flight
      - Rows ``start`` to F - 1 finish, loads by their tile register writes and stores by their
-       requests. Rows F and above, and every younger packet, have no effect, with the exception
-       below.
-   * - A configuration packet younger than a faulting command
-     - A configuration packet that has run before the fault is found keeps its effect and
-       completes done, with its read data. One that has not run completes as flushed.
-   * - A command with no rows younger than a faulting command
-     - It completes done or flushed, with an empty mask in both cases. Either status is correct.
+       requests. Rows F and above have no effect.
+   * - A packet younger than a faulting command
+     - It completes as flushed without effect, a configuration packet or a command without rows
+       too, until a fault-clear write that is not stale.
    * - A configuration packet among commands
      - An ASID write or TLB invalidation applies to every later command and to no earlier one. A
        read of the lines register returns at least the number of requests sent before the read

@@ -37,8 +37,8 @@ Units
      - TLB, lookahead queue of eight rows, walker requests and refills.
    * - Store row read
      - ``tma_tile_read``
-     - Scoreboard check and tile register read for store rows, store aligner, and the queue
-       between translation and allocation. Hands faulted rows to the fault tracker.
+     - Scoreboard check and tile register read for store rows, store aligner, and the store row
+       queue between translation and allocation. Hands faulted rows to the fault tracker.
    * - Fault tracker
      - ``tma_faults``
      - Fault record (row, piece address and cause), kill and sticky flush.
@@ -168,20 +168,208 @@ completion waits until every allocated row of the command has finished and no wa
 outstanding. Rows below F are all allocated by then, because allocation is in order. A walk in
 flight at the kill still completes and refills the TLB.
 
-A configuration packet runs in the row generator once the generator is empty, the lookahead holds
-no untranslated row and no walk is outstanding. Nothing later is generated until it has run, so an
-ASID write or TLB invalidation never meets a translation of a later command.
+A configuration packet runs in the row generator only once every row of every earlier command has
+passed the allocation point, allocated into the slot queue or taken as a fault. The row generator
+is then empty, the lookahead holds no row and has no walk outstanding, and the store row queue is
+empty. The row generator waits until all of this has held for two consecutive cycles, because a
+row just taken by the lookahead shows in its busy flag a cycle late, and a translated row waits a
+cycle in the lookahead before it is offered. Nothing later is generated until the packet has run.
+An ASID write or TLB invalidation therefore never meets a translation of a later command. A
+configuration packet younger than a faulting command never runs before the fault is found, so it
+completes as flushed like every other younger packet.
 
-Model checking
---------------
+Protocol models
+---------------
 
-The ordering and replay rules of the slot queue are model-checked in Murphi with ``make model``, at
-the smallest size at which requests collide. One model covers the messages between the engine and
-the L1 (requests, credits and responses, where an unexpected message is an error). The other covers
-the slot pipeline cycle by cycle, with all of its tables and only the stalls and bypasses stated
-above. Both check ownership of slots and merge entries, the data seen by every row, the order of
-stores to one byte, and deadlock. Every counterexample becomes a test case of the testbench. The findings of the models, the decisions taken in writing them, their sizes and
-run times, and what they leave out are given in the run record of ``make model``.
+The ordering, coalescing and fault rules of the request-slot queue are checked by two Murphi
+models, at the smallest size at which requests collide. ``make model`` compiles them with Rumur and
+runs them outside CI, with the generated C built with ``-O2 -mcx16`` and run on two threads. Idle
+fields (free slots and merge entries, empty registers and finished rows) are undefined, so that
+states which differ only in dead data count as one. Each model finishes within five minutes at the
+sizes below, so none was cut down. ``make model-variants`` removes each rule of the queue in turn
+and requires the counterexample given for it below.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model holds the engine's request slots with their youngest bits, the merge entries,
+the staging entries and the issue queue, an L1 with a request buffer and credits, and a response
+channel. Every step is atomic. The L1 processes the requests to one line in order and those to
+different lines in any order, and answers loads in any order. A response for a slot that is not an
+issued load waiting for its line is an error, and so are a second response for one slot and a
+request sent without a credit. Translated rows arrive in row order, each with a fault flag, and
+allocate in row order. The first faulting row F is found at the allocation point and is not
+allocated. The rows behind it are killed, the flush is set, and commands complete in dispatch
+order.
+
+The model checks these properties:
+
+* Ownership. There is at most one youngest slot for each line and one slot for each merge entry,
+  and every load slot has a live merge entry. The references of a merge entry equal its waiting
+  pieces, and no merge entry is freed while its slot is live or left without a reference. A
+  staging entry is busy exactly while its slot holds a store.
+* Data. Every load piece finds, in both byte lanes of its line, the value of the latest earlier
+  store in row order. Every store byte reaches the L1 after the earlier stores to that byte.
+* Order. Requests leave in slot allocation order.
+* Faults. A fault completion carries exactly the rows below F in its mask, and a flushed command
+  has no effect.
+* Deadlock. Every state other than the end of the program has a step.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model steps one clock cycle at a time. In each cycle it chooses freely whether the
+next row is offered to the allocation stage, which L1 buffer entry (the oldest for its line) is
+processed, which waiting response is on ``l1_rsp_valid``, and whether a credit pulse arrives. It
+holds the allocation stage (one piece a cycle), the slot table of ``ENTRIES`` = ``SLOTS`` + 2
+entries, the merge entries with their reference counts, the staging buffer and its write register,
+the issue queue, the pick, staging-read and request stages, the credit counter, the response
+register, the merge write register and the drain. It has only these stalls and bypasses:
+
+* A row allocates piece 0 only when slots and, for a load, merge entries are free for all its
+  pieces. Piece 1 follows in the next cycle without a check.
+* The free slot is taken from the state at the start of the cycle, in which the slot in the
+  response register counts as free. A load of that slot's line can also join it in the same cycle.
+* A store slot closes to joins in its pick cycle. Its staging entry is read in the next cycle, and
+  the slot and the entry are freed then. The staging write of a piece comes in the cycle after the
+  piece is placed.
+* A load that allocates a new slot goes to the request register in its allocation cycle when the
+  issue queue is empty, no request is in the pick, staging-read or request stage, and a credit is
+  held.
+* The drain takes the oldest row whose pieces are all recorded and whose lines are in the merge
+  buffer, or in the response register for one of its pieces.
+
+The model checks the properties of the message model other than faults, and in addition the data
+of every store request against the bytes joined into its slot. Deadlock is checked as a liveness
+property, that a state in which every row has finished can be reached from every reachable state.
+The check runs twice, once with arrival tracked on the merge entry and once with the arrival snoop
+of the RTL, in which a recorded piece matches the response slot and a piece that joins in the
+response cycle is marked as arrived at once.
+
+Sizes and results
+~~~~~~~~~~~~~~~~~
+
+The results are from ``make model`` on the models of commit 3047fcb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Lines
+     - Slots
+     - Merge entries
+     - Byte lanes
+     - Rows
+     - L1 buffer
+     - States
+     - Run time
+     - Result
+   * - Message
+     - 2
+     - 3
+     - 2
+     - 2
+     - 3, in 1 or 2 commands
+     - 2
+     - 1,398,289
+     - 26 s
+     - pass
+   * - Pipeline, arrival on the merge entry
+     - 2
+     - 3 entries (``SLOTS`` = 1)
+     - 2
+     - 2
+     - 3
+     - 2
+     - 2,274,710
+     - 126 s
+     - pass
+   * - Pipeline, arrival by slot snoop
+     - 2
+     - 3 entries (``SLOTS`` = 1)
+     - 2
+     - 2
+     - 3
+     - 2
+     - 2,218,832
+     - 153 s
+     - pass
+
+A row is split at most once, so a split row has piece 0 in the upper lane of its line and piece 1
+in the lower lane of the next line. An unsplit store writes one lane or both. Every combination of
+load and store, line, split and lanes is explored for three rows.
+
+Decisions
+~~~~~~~~~
+
+The models forced the following decisions, which the RTL keeps:
+
+* The staging read comes in the cycle after the pick. The slot closes in its pick cycle, so the
+  last join's staging write is in the pick cycle at the latest, one cycle before the read.
+* The condition that no older request waits to issue, on the load fast path, covers the pick,
+  staging-read and request stages as well as the issue queue.
+* A slot in its response cycle may be allocated and, by a load of its line, joined in the same
+  cycle. The allocation wins over the free, the new owner's youngest bit is set, and the old
+  owner's line still goes to its merge entry.
+* A store slot and its staging entry are freed in the staging-read cycle.
+* A load piece that joins a slot while the slot's response is in the response register must be
+  marked as arrived at once, because no later response will name that slot for it.
+* The reference count of a merge entry takes a join and a release in the same cycle, and the entry
+  is freed only at a count of zero. A release never meets a join on one entry, because a row drains
+  only after its line has been written, and by then the slot has been freed.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each rule removed in turn gives a short trace. Cycle 1 is the cycle in which the first row is
+offered to the slot queue, and credits start at zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Rule removed
+     - Trace
+     - Failure
+   * - Store slot closes in its pick cycle (closes one cycle later instead)
+     - Row 0 stores byte 0 of line A, and row 1 stores byte 1 of line A. Cycle 2: row 0 allocates
+       slot 0 and a credit arrives. Cycle 3: slot 0 is picked and row 1 joins it. Cycle 4: the
+       staging read of slot 0 meets row 1's staging write. Cycle 6: the request for line A
+       carries the old byte 1 under a mask that includes it.
+     - Store request carries stale staging data.
+   * - Fast path waits for the pick and staging-read stages (waits for the queue only)
+     - Rows 0 and 1 load line A, and row 2 loads line B. Cycle 2: row 0 allocates slot 0 with no
+       credit, and a credit arrives. Cycle 3: slot 0 is picked, row 1 joins it, and a second
+       credit arrives. Cycle 4: row 2 allocates slot 1 while slot 0 is in the staging-read stage,
+       and takes the fast path. Cycle 5: slot 1 is on the L1 pins, and slot 0 follows in cycle 6.
+     - Request out of allocation order.
+   * - Whole-row resources (checks one piece only)
+     - Row 0 loads line A, row 1 loads line B, and row 2 is a split store from line A into line
+       B. No credit arrives. Cycles 2 and 3: rows 0 and 1 take slots 0 and 1. Cycle 4: piece 0 of
+       row 2 takes slot 2. Cycle 5: piece 1 finds no free slot.
+     - No free slot for a piece of an allocated row.
+   * - Join in the response cycle marked as arrived (slot snoop only)
+     - Rows 0 and 1 load line A. Cycle 1: a credit arrives. Cycle 2: row 0 allocates slot 0 on the
+       fast path. Cycle 5: the response for slot 0 is on ``l1_rsp_valid`` and row 1 is offered.
+       Cycle 6: row 1 joins slot 0 while its response is in the response register. Row 1 never
+       completes.
+     - Every row finishes (liveness).
+
+Each trace calls for a test of the testbench. The stale-data trace needs store tiles at a stride
+of 0 or 32 with 32-byte rows, with the first credit timed so that the pick of a slot falls in the
+cycle of the next row's join. The fast-path trace needs credits held at zero until a load slot is
+queued, and then one credit a cycle. The resource trace needs credits held at zero until
+``ENTRIES`` - 1 slots are taken, and then a split row. The arrival trace needs a stride-0 load tile
+whose first response is timed to the second row's join. The tests that the testbench has for them
+are given under Verification.
+
+The models leave out translation and walks (rows arrive translated, with a fault flag), the
+configuration barrier, the fault-clear write and stale packets, the tile register scoreboard, the
+capacity of the drain's row table and backpressure from the tile register file (the drain is
+always ready and releases its merge entries in its pick cycle), the store completion queue, reset,
+the byte aligners, and every width of address, counter and slot number. Faults are checked only in
+the message model. The pipeline model has three slot entries, so it covers one line a cycle only up
+to a round trip of one cycle, and it does not check throughput.
 
 Sizing and throughput
 ---------------------
@@ -196,39 +384,43 @@ cycle, its request is on the pins for the R cycles of the round trip, and the sl
 again in the cycle after the response, when the response register frees it. With ``ENTRIES``
 slots the rate is therefore ``ENTRIES`` / (R + 2) lines a cycle, capped at 1. The queue has
 ``ENTRIES`` = ``SLOTS`` + 2 slots, so the rate is (``SLOTS`` + 2) / (R + 2), which is 1 for every
-round trip up to ``SLOTS`` cycles, as the requirements ask. ``l1_req_slot`` numbers the slots 0
-to ``ENTRIES`` - 1, at most 57 at 56 slots, within its 6 bits.
+round trip up to ``SLOTS`` cycles, as the requirements ask. ``SLOTS`` is 8, for the reason given
+below, so the queue has 10 entries and sustains one line a cycle up to a round trip of 8 cycles.
+``l1_req_slot`` numbers the slots 0 to ``ENTRIES`` - 1, which is 0 to 9 at 8 slots and at most 57
+at 56 slots, within its 6 bits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 18 50
+   :widths: 10 10 16 16 48
 
    * - ``SLOTS``
      - R (cycles)
-     - Lines per 1000 cycles
+     - Expected lines per 1000 cycles
+     - Measured
      - Note
-   * - 48
-     - 47
+   * - 8
+     - 7
+     - 1000
      - 1000
      - ``workload`` run, held to at least 990
-   * - 48
-     - 48
+   * - 8
+     - 8
      - 1000
-     - the largest round trip the requirements cover
-   * - 48
-     - 56
-     - 862
-     - ``slow_l1`` run, 50 / 58
-   * - 48
-     - 47
-     - 980
-     - with only ``SLOTS`` slots, 48 / 49
+     -
+     - The largest round trip that the requirements cover.
+   * - 8
+     - 16
+     - 556
+     - 555
+     - ``slow_l1`` run, 10 / 18
+   * - 8
+     - 7
+     - 889
+     -
+     - With only ``SLOTS`` slots, 8 / 9.
 
-The ``workload`` run of the testbench first loads the translations it needs, then drives 48
-back-to-back 16-row tiles of unsplit 64-byte load rows at R = ``SLOTS`` - 1 and prints ``FIGURE
-lines_per_kcycle N``, the lines the L1 port accepted per 1000 cycles over the steady window
-between its first and last 64 requests. The ``slow_l1`` run repeats it at R = ``SLOTS`` + 8 and
-checks that the rate is within 2% of (``SLOTS`` + 2) / (``SLOTS`` + 10).
+The measured figures are from ``signoff run --only lock,design,bench`` at commit aeb3cb2. The runs
+are described under Verification.
 
 A merge entry is taken with its slot at allocation and freed when the drain has read the last
 piece on it, which is no later than the row's write to the tile register file, at most 6 cycles
@@ -239,17 +431,20 @@ entries are indexed by slot number and cover up to 62 slots, more than the 58 of
 build.
 
 A command context is held from acceptance to completion. At one tile per 16 cycles, eight contexts
-sustain the rate while a context is held at most 128 cycles. The plan estimated about 80 cycles at
-a 47-cycle round trip (the round trip, the 16 row cycles, and about 17 cycles of front end, drain
-and completion), which keeps five tiles in flight and leaves room for a round trip well beyond 56
-cycles. The measured hold time is given in the run record of the workload run.
+sustain the rate while a context is held at most 128 cycles. A context is held for about the round
+trip, the 16 row cycles and about 17 cycles of front end, drain and completion, by the plan's
+estimate. That is about 40 cycles at R = 7 and about 89 cycles at R = 56, the top of the range.
 
-The plan estimated about 20,000 flip-flops and 60,000 synthesized cells at 48 slots. Placement, the
-clock tree and repair add taps, port buffers and hold buffers, of which the 3,100 data and address
-inputs of the macros, each with a 50 ps hold time, need several thousand. ``SLOTS`` is set within 8
-to 56 to come nearest 82,000 placed instances, and the choice is checked on the first routed
-layout. The synthesized count is given in the run record of the first synthesis, and the placed
-count in the run record of the first routed layout.
+The plan estimated about 20,000 flip-flops and 60,000 synthesized cells at 48 slots. The first
+synthesis, in the run record "First synthesis and the slot count", gave 103,214 cells and 29,368
+registers at 48 slots and 87,204 cells and 24,248 registers at 8 slots, about 400 cells for each
+slot. The plan had counted neither the drain's 64-row table nor the store row queue. A placement at
+48 slots held 122,354 instances, 1.19 times the synthesized count, because placement, the clock
+tree and repair add taps, end caps, port buffers and hold buffers (the 3,100 data and address
+inputs of the macros each have a 50 ps hold time). With that growth every slot count from 8 to 56
+gives more than the 82,000 placed instances of the requirements, and 8 comes nearest, at about
+104,000. ``SLOTS`` is therefore 8. The placed count is given in the run record of the first routed
+layout.
 
 Floorplan
 ---------
@@ -266,7 +461,8 @@ The plan's die of about 115 um by 230 um is an estimate. It corresponds to about
 um\ :sup:`2` of cells and taps, which is what 20,000 scan flip-flops (0.36 um\ :sup:`2` each for
 the one-drive scan cell) and about 40,000 other cells give. The outline is set from the first
 synthesis by this formula, rounded up to the row and track grid, and is given in the run record
-of the floorplan.
+of the floorplan. The first synthesis has more cells than the plan assumed (see Sizing and
+throughput), so the outline will be larger than this estimate.
 
 Revision B removes 0.05 W along the east edge. With the plan's estimate its utilization is
 15,937 / (109.25 x 230 - 324) = 64.3%, which leaves about 430 um\ :sup:`2` of repair below the
@@ -415,10 +611,100 @@ Scan and clock gating
 
 Every flip-flop is a scan flip-flop, and the design is full scan with clock gating. Sixteen chains
 of near-equal length are stitched by location after the first global placement, from ``scan_in``
-to ``scan_out`` on the south edge. With the estimated 20,000 flip-flops a chain holds about 1,250,
-which is 12.5 us of shift at 100 MHz. The chain lengths are given in the run record of scan
-insertion. ``scan_en`` gets a buffer tree.
+to ``scan_out`` on the south edge. With the 24,248 registers of the first synthesis at 8 slots, a
+chain holds about 1,516, which is 15.2 us of shift at 100 MHz. The chain lengths are given in the
+run record of scan insertion. ``scan_en`` gets a buffer tree.
 
 Clock gates are ``tma_clock_gate`` wrappers of the kit's integrated clock gate, with the test
 enable on ``scan_en``. The internal reset forces every gate enable on, so registers behind a gate
 take their reset values. SLVT cells are at most 28% of the cells.
+
+Verification
+------------
+
+The self-checking testbench drives ``tma`` at its ports as the TMA Interface gives them. It models
+dispatch, the L1 (round trip, jitter, credit gaps and buffer depth), the page walker (latency and
+ready rate) and the tile register file (ready rate on both ports). A reference inside the testbench
+advances in dispatch order and checks every completion and every tile register write, and memory
+and the tile registers after each step. The L1 model fails a request sent without a credit, a slot
+number above ``ENTRIES`` - 1, a load slot reused before its response, and a load with a store's
+mask or data. The walker model fails a request taken while a walk is outstanding. In every run the
+valid and ready outputs must be known after reset and low during it. A run is chosen with
+``+test``, and ``signoff run --only lock,design,bench`` runs all twelve, ``backpressure`` with seed
+3 and ``random`` with seed 7. The cases named in the table are those of the Design Review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``workload``
+     - 48 back-to-back 16-row tiles of aligned 64-byte load rows over 8 registers, at a round trip
+       of ``SLOTS`` - 1 with 64 credits, after the translations have been loaded.
+     - Prints ``FIGURE lines_per_kcycle``, the lines that the L1 port took per 1000 cycles between
+       the first and last 64 requests, and fails below 990. Its activity is used for power.
+   * - ``slow_l1``
+     - The same at a round trip of ``SLOTS`` + 8.
+     - The rate is within 2% of (``SLOTS`` + 2) / (R + 2) per 1000 cycles.
+   * - ``split``
+     - Loads and stores at every byte offset, with lengths that cross lines and pages.
+     - The drain bound of 6 cycles on every load row (R11).
+   * - ``coalesce``
+     - Loads and stores at strides 0, 16 and 32, overlapping rows in program order, loads and
+       stores on one line in sequence, and stride-0 tiles at every round trip from 2 to 24.
+     - Data and store order where pieces join (R4, R5).
+   * - ``faults``
+     - A fault with rows in flight. Row 5 faulting while row 3 walks, with the walk answering good
+       and faulting (R7). A store held valid across the fault completion (R8) and the sticky flush.
+       Faults on piece 1 (R18), and piece 0 winning when both fault. Restart from the faulting
+       row. A younger command faulting while an older one walks (S3). A stale fault-clear write.
+     - Completion fields, mask and restart data.
+   * - ``tlb``
+     - One walk for each missing page, 8 and 16 rows in one page (R16), the store walk rule (S5),
+       an invalidation behind a stalled load (R9), address-space tags, 256 entries and eviction.
+     - Walk counts for loads and stores.
+   * - ``scoreboard``
+     - A load then a store of one register (R3). Two loads of one register with the older slow in
+       the cache or in its walk, then a store (S2). A store behind a walking load (S1). Mixed
+       traffic on few registers.
+     - Tile register order between commands.
+   * - ``backpressure``
+     - A random mix with ready at 40% on both tile register file ports and the walker, 50% credit
+       gaps, 16 credits, and a round trip of ``SLOTS`` + 20 with jitter.
+     - Every check under stalls.
+   * - ``reset``
+     - Reset after traffic. Six resets in mid-traffic with dispatch held valid (R17). A reset in
+       each cycle of every handshake. Credits in the first cycles after reset and during reset
+       (R6). A long reset.
+     - Registers, counter and flush cleared. The first packet accepted at edge m + 3. Credits
+       after reset counted and credits during reset lost.
+   * - ``config``
+     - Every register read and written, writes to read-only registers, unknown addresses, the
+       address-space and invalidation barriers, and the fault-clear register during a flush.
+     - Read data, the exact lines count when idle, walk counts at the barriers.
+   * - ``model``
+     - Replay of the 12 cases of the reference model, which ``model/gen_cases.py`` writes to
+       ``tests/cases``.
+     - Completions, final tile registers, memory, and walk counts where the case fixes them.
+   * - ``random``
+     - A seeded random mix of loads, stores, faults and configuration packets.
+     - Every check.
+
+At commit aeb3cb2 all twelve runs pass in ``signoff run --only lock,design,bench``, with the rates
+given under Sizing and throughput and a largest drain latency of 6 cycles in the ``split`` run.
+
+The testbench leaves some things to other checks or does not yet do them:
+
+* It never starts from a random internal state. Reset from an unknown state is covered by the
+  four-state reset simulation of the RTL and the gate netlist, in which every register starts
+  unknown.
+* Walk counts are checked only where the TMA Interface fixes them. Elsewhere the number of walks
+  is free.
+* The stale rule is tested with a fault-clear write sent well before the fault completion, not at
+  the last edge before the completion is sampled or at the edge that samples it.
+* The ``coalesce`` run meets the stale-data and arrival traces of the protocol models only through
+  its strides and its sweep of round trips, without timed credits. The fast-path and resource
+  traces have no directed test and are met only by chance in the ``backpressure`` and ``random``
+  runs.
