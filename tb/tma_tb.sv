@@ -37,7 +37,6 @@ module tma_tb;
   localparam logic [1:0] KIND_EXACT = 2'd0;
   localparam logic [1:0] KIND_ID = 2'd1;
   localparam logic [1:0] KIND_LINES = 2'd2;
-  localparam logic [1:0] KIND_FLUSH_READ = 2'd3;
 
   // run options
   string test_name;
@@ -288,6 +287,8 @@ module tma_tb;
   int unsigned drain_latency_rows = 0;
   logic measuring = 1'b0;
   int unsigned request_edges [$];
+  logic capturing = 1'b0;
+  logic [45:0] request_lines [$];
 
   // reset tracking
   logic started = 1'b0;
@@ -451,8 +452,6 @@ module tma_tb;
         model_flush = 1'b0;
       end else begin
         x.status = STATUS_FLUSHED;
-        if (p.op == OP_READ && register == REG_FAULT_CLEAR)
-          x.kind = KIND_FLUSH_READ;
       end
     end else begin
       case (p.op)
@@ -545,14 +544,7 @@ module tma_tb;
         high = 48'(line_count) + 48'd2;
         good = good && (cpl_data + 48'd2 >= x.lines_low) && (cpl_data <= high);
       end
-      default: begin
-        // the flush rule and the fault-clear register's read value disagree, so take either
-        good = (cpl_cause === 2'd0) && (cpl_row === 4'd0) && (cpl_addr === '0) && (cpl_mask === '0) &&
-               ((cpl_status === STATUS_FLUSHED && cpl_data === '0) ||
-                (cpl_status === STATUS_DONE && cpl_data === 48'd1));
-        if (good && cpl_status === STATUS_DONE)
-          $display("NOTE cycle %0d: fault-clear register read while flushed returned done, data 1", edge_index);
-      end
+      default: good = 1'b0;
     endcase
     if (!good)
       report_error($sformatf("packet %0d (op %0d) completion: got %s, expected %s", x.seq, x.op,
@@ -657,6 +649,8 @@ module tma_tb;
         lines_total++;
         if (measuring)
           request_edges.push_back(edge_index);
+        if (capturing)
+          request_lines.push_back(l1_req_addr);
         if (l1_req_store !== 1'b1)
           slot_line[l1_req_slot] = l1_req_addr;
       end
@@ -967,6 +961,7 @@ module tma_tb;
 
   // rows at every offset, split at lines and pages
   task automatic run_split();
+    int unsigned lines_before;
     logic [47:0] region;
     logic [47:0] base;
     packet_t p;
@@ -1019,6 +1014,23 @@ module tma_tb;
     for (int offset = 0; offset < 64; offset += 5)
       send(load_packet(region + 48'h100_0000 + 48'(offset * 16384 + 4096 - 64), 8192, 2, 64, offset % 8));
     check_all("page crossings");
+
+    // the merge buffer holds 64 lines, so with tile register writes held off the cache still
+    // gets 64 load lines of split rows before the engine stops
+    region = 48'h0000_0260_0000;
+    for (int t = 0; t < 3; t++)
+      send(load_packet(region + 48'(t * 4096), 4096, 1, 8, 0));
+    wait_idle();
+    trf_write_ready = 0;
+    lines_before = lines_total;
+    for (int t = 0; t < 3; t++)
+      send(load_packet(region + 48'(t * 4096 + 32), 128, 16, 64, t + 1));
+    wait_cycles(400);
+    if (lines_total - lines_before < 64)
+      report_error($sformatf("%0d load lines sent while tile register writes were held off, the merge buffer holds 64",
+                             lines_total - lines_before));
+    trf_write_ready = 100;
+    check_all("merge buffer full");
     $display("FIGURE drain_latency_max %0d", drain_latency_max);
     $display("split: drain bound checked on %0d rows", drain_latency_rows);
   endtask
@@ -1073,6 +1085,29 @@ module tma_tb;
       wait_idle();
     end
     check_all("joins at the response");
+
+    // a split row whose pieces join two slots in the cycles their responses arrive, while the
+    // rows that own those slots still wait for other lines, so it is the oldest complete row;
+    // the first owner crosses from a slow page, and rows ahead move the split row through the drain
+    base = region + 48'h6000;
+    send(load_packet(base, 4096, 2, 8, 0));
+    wait_idle();
+    l1_slow_ppn = default_ppn(0, base[47:12]);
+    l1_slow_extra = 30;
+    for (int trip = 1; trip <= 4; trip++) begin
+      l1_round_trip = trip;
+      l1_jitter = 0;
+      for (int group = 0; group < 64; group++) begin
+        send(load_packet(region + 48'h4000 + 48'(group * 64), 64, 2, 8, 1));
+        send(load_packet(base + 48'h1000 - 48'd32, 0, 1, 64, 2));
+        send(load_packet(base + 48'h1000 + 48'd96, 0, 1, 64, 3));
+        send(load_packet(base + 48'h1000 + 48'(1 + group % 63), 0, 1, 64, 4));
+        wait_idle();
+      end
+    end
+    l1_slow_ppn = '1;
+    l1_slow_extra = 0;
+    check_all("split rows joining at the response");
   endtask
 
   task automatic clear_fault(string label);
@@ -1086,6 +1121,7 @@ module tma_tb;
   // precise faults and the sticky flush
   task automatic run_faults();
     logic [47:0] region;
+    logic [35:0] vpn;
     packet_t p;
 
     walk_latency = 5;
@@ -1222,6 +1258,32 @@ module tma_tb;
     send(load_packet(page_base(36'h4050), 64, 4, 64, 1));
     check_all("faults");
     walk_slow_vpn = '1;
+
+    // a walk that denies the read answers while an older faulting row waits in the lookahead
+    // behind a store row held at the tile register read port; the kill of each fault empties the
+    // lookahead, and the rows ahead of the store move both rows through every position
+    unmap_page(0, 36'h40F0);
+    send(load_packet(page_base(36'h40F0), 64, 1, 64, 0));
+    clear_fault("lookahead start");
+    for (int piece = 0; piece < 2; piece++)
+      for (int behind = 0; behind < 10; behind++) begin
+        vpn = 36'h4100 + 36'((piece * 10 + behind) * 4);
+        unmap_page(0, vpn + 36'(piece));
+        set_perm(0, vpn + 36'(2 + piece), 4'b0010);
+        trf_read_ready = 0;
+        for (int i = 0; i < (10 - behind) % 8; i++)
+          send(load_packet(page_base(36'h4050) + 48'(i * 64), 0, 1, 64, 1));
+        send(store_packet(page_base(36'h4057) + 48'h800, 0, 1, 64, 2));
+        for (int i = 0; i < behind; i++)
+          send(load_packet(page_base(36'h4051) + 48'(i * 64), 0, 1, 64, 3));
+        send(load_packet(page_base(vpn) + (piece == 0 ? 48'h100 : 48'hFE0), 64, 1, 64, 4));
+        send(load_packet(page_base(36'h4052), 64, 5, 64, 5));
+        send(load_packet(page_base(vpn + 36'd2) + (piece == 0 ? 48'h100 : 48'hFE0), 64, 1, 64, 6));
+        wait_cycles(150);
+        trf_read_ready = 100;
+        clear_fault($sformatf("walk fault behind a held store, piece %0d, %0d rows behind", piece, behind));
+      end
+    check_all("walk faults behind a held store");
   endtask
   // translation: walk counts, store walks, barriers, capacity
   task automatic run_tlb();
@@ -1381,6 +1443,21 @@ module tma_tb;
     send(store_packet(page_base(36'h7016), 64, 16, 64, 7));
     check_all("store behind a walking load from row 8");
     walk_slow_vpn = '1;
+
+    // a store from every later context than a slow load of its register; nine packets a round
+    // move the load to the next context
+    l1_slow_extra = 40;
+    for (int round = 0; round < 8; round++)
+      for (int distance = 0; distance < 7; distance++) begin
+        send(load_packet(page_base(slow_page) + 48'((round * 7 + distance) * 64), 64, 2, 64, distance));
+        for (int i = 0; i < distance; i++)
+          send(read_packet(REG_ASID));
+        send(store_packet(page_base(36'h7017) + 48'((round * 7 + distance) * 128), 64, 2, 64, distance));
+        for (int i = distance; i < 7; i++)
+          send(read_packet(REG_ID));
+      end
+    check_all("store at every context distance");
+    l1_slow_extra = 150;
 
     // mixed loads and stores on few registers
     l1_jitter = 30;
@@ -1602,7 +1679,20 @@ module tma_tb;
     repeat (2) @(posedge clk);
   endtask
 
+  task automatic pulse_credits(int count);
+    @(negedge clk);
+    credit_force = 1'b1;
+    repeat (count) @(posedge clk);
+    @(negedge clk);
+    credit_force = 1'b0;
+  endtask
+
+  function automatic logic [45:0] line_of(logic [47:0] va);
+    return {page_lookup(model_asid, va[47:12]).ppn, va[11:6]};
+  endfunction
+
   task automatic run_reset();
+    logic [47:0] base;
     int unsigned mark;
     int kinds;
     int unsigned lines_before;
@@ -1695,6 +1785,51 @@ module tma_tb;
     @(negedge clk);
     credit_force = 1'b0;
     check_all("credits during reset");
+
+    // protocol traces that start with no credit, then get one credit a cycle; each follows a
+    // reset with no buffer depth, and the first credit comes later each time
+    l1_hold = 1'b1;
+    l1_round_trip = 6;
+    l1_jitter = 0;
+    for (int delay = 0; delay < 20; delay++) begin
+      // a load slot queued with no credit, another line behind it
+      reset_engine(8);
+      base = page_base(36'h8C00 + 36'(delay)) + 48'h200;
+      request_lines.delete();
+      capturing = 1'b1;
+      send(store_packet(base, 0, 1, 16, 1));
+      send_accepted(load_packet(base, 32, 3, 32, 2));
+      wait_cycles(delay);
+      pulse_credits(8);
+      wait_idle();
+      capturing = 1'b0;
+      if (request_lines.size() != 3 || request_lines[0] !== line_of(base) || request_lines[1] !== line_of(base) ||
+          request_lines[2] !== line_of(base + 48'd64))
+        report_error($sformatf("fast path with the first credit %0d cycles late: %0d requests, lines %p",
+                               delay, request_lines.size(), request_lines));
+      check_all("fast path without credit");
+
+      // ENTRIES - 1 slots taken with no credit, then a split row
+      reset_engine(8);
+      base = page_base(36'h8C40 + 36'(delay)) + 48'h400;
+      send(load_packet(base, 64, entries - 1, 64, 3));
+      send_accepted(store_packet(base + 48'((entries - 2) * 64 + 32), 0, 1, 64, 4));
+      send(load_packet(base + 48'((entries - 2) * 64), 64, 2, 64, 5));
+      wait_cycles(delay);
+      pulse_credits(entries + 4);
+      check_all("split row behind taken slots");
+
+      // store rows joining around the pick of their slot
+      reset_engine(8);
+      base = page_base(36'h8C80 + 36'(delay)) + 48'h600;
+      send(store_packet(base, 32, 8, 32, 6));
+      send_accepted(store_packet(base + 48'h100, 0, 4, 32, 7));
+      wait_cycles(delay);
+      pulse_credits(24);
+      send(load_packet(base, 64, 5, 64, 0));
+      check_all("store joins at the pick");
+    end
+    l1_hold = 1'b0;
 
     // full depth again
     l1_depth = 64;
