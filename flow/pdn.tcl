@@ -62,3 +62,28 @@ define_pdn_grid -name macros -macro -cells {fakeram_32x46 fakeregfile_64x64} -ha
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# the stacks from M2 to M5 beside the keep-out, with their fill patches, come within spacing of
+# its M1 to M4 obstruction, so those near it are removed. Their rails keep the stacks further along.
+set clearance [expr {round(0.2 * $dbu)}]
+set removed 0
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layer [[$via getBottomLayer] getName]
+      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+        set layer [[$box getTechLayer] getName]
+      } else {
+        continue
+      }
+      if {$layer ni {M2 M3 M4}} continue
+      if {[$box xMax] < [lindex $keepout 0] - $clearance || [$box xMin] > [lindex $keepout 2] + $clearance} continue
+      if {[$box yMax] < [lindex $keepout 1] - $clearance || [$box yMin] > [lindex $keepout 3] + $clearance} continue
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "grid shapes removed beside the keep-out: $removed"

@@ -21,5 +21,8 @@ foreach step $::env(FLOW_STEPS) {
   source $flow_dir/$step.tcl
 }
 
-write_db $output
-write_def [file rootname $output].def
+# a stage that only reports has no database to write
+if {[file extension $output] eq ".odb"} {
+  write_db $output
+  write_def [file rootname $output].def
+}

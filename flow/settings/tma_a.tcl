@@ -19,7 +19,7 @@ set macro_halo 1.08
 set macro_channel 4.32
 set array_row_channel 6.48
 set merge_array_x 0.38
-set merge_array_y 0.21
+set merge_array_y 0.18
 set staging_array_gap 4.32
 set tlb_bank_gap 17.28
 set tlb_y_from_top 15.12
@@ -33,3 +33,21 @@ set strap_share_limit 0.10
 
 # placement
 set place_density 0.70
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 60
+set clock_macro_buffer BUFx16f_ASAP7_75t_L
+set trunk_width {M5 0.120 M6 0.160}
+set trunk_spacing {M5 0.072 M6 0.072}
+set cts_setup_margin 15
+set hold_margin 10
+
+# routing
+set global_route_adjustment 0.25
+set route_setup_margin 15
+set slew_margin 10
+set routed_setup_margin 10
+set routed_hold_margin 5
