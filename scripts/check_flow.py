@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+"""Hold the flow's final reports to the sign-off targets that CI judges on every landing."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+PORT_SKEW_PS = 30.0
+SLVT_SHARE_PCT = 28.0
+
+
+def read_pending(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def find_all(pattern, text, what):
+    found = re.findall(pattern, text, re.MULTILINE)
+    if not found:
+        raise ValueError(f"no line for {what}")
+    return found
+
+
+def measure(report, route_log):
+    figures = {}
+
+    # timing of every mode and corner
+    figures["flow_setup_slack"] = float(find_all(r"^worst slack max (\S+)", report, "setup slack")[-1])
+    figures["flow_hold_slack"] = float(find_all(r"^worst slack min (\S+)", report, "hold slack")[-1])
+
+    # structural checks of the final database
+    for name in ("unconstrained", "placement", "unrouted", "supply"):
+        figures[f"flow_{name}"] = int(find_all(rf"^check {name} (\d+)$", report, f"check {name}")[-1])
+
+    # router
+    figures["flow_router_violations"] = int(find_all(r"^router violations: (\d+)", route_log, "router violations")[-1])
+
+    # threshold mix and port register skew
+    figures["flow_slvt_pct"] = float(find_all(r"SLVT (\S+)%", report, "SLVT share")[-1])
+    skews = find_all(r"port registers worst ([+-]?\S+) ", report, "port register skew")
+    figures["flow_port_skew_ps"] = max(abs(float(value)) for value in skews)
+    return figures
+
+
+def judge(figures):
+    misses = []
+    if figures["flow_setup_slack"] < 0:
+        misses.append("flow_setup_slack")
+    if figures["flow_hold_slack"] < 0:
+        misses.append("flow_hold_slack")
+    for name in ("flow_unconstrained", "flow_placement", "flow_unrouted", "flow_supply", "flow_router_violations"):
+        if figures[name] != 0:
+            misses.append(name)
+    if figures["flow_slvt_pct"] > SLVT_SHARE_PCT:
+        misses.append("flow_slvt_pct")
+    if figures["flow_port_skew_ps"] > PORT_SKEW_PS:
+        misses.append("flow_port_skew_ps")
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True, type=Path)
+    parser.add_argument("--route-log", required=True, type=Path)
+    parser.add_argument("--pending", required=True, type=Path)
+    args = parser.parse_args()
+
+    try:
+        figures = measure(args.report.read_text(), args.route_log.read_text())
+    except (OSError, ValueError) as error:
+        print(f"check_flow: cannot judge: {error}")
+        return 2
+
+    pending = read_pending(args.pending)
+    misses = judge(figures)
+    failed = False
+    for name, value in figures.items():
+        if name in misses:
+            verdict = "open (pending)" if name in pending else "FAIL"
+            failed = failed or name not in pending
+        else:
+            verdict = "pass"
+        print(f"{name} {value} {verdict}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,57 @@
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT = Path(__file__).resolve().parent.parent / "scripts" / "check_flow.py"
+
+REPORT = """6_final: 409610 instances, 102741 cells, SLVT 5.9%
+worst slack max {setup}
+worst slack min 5.98
+6_final clock slow: mean 303.6 ps, registers -11.1 to +17.5, 3191 port registers worst +11.7 (a)
+6_final clock fast: mean 185.2 ps, registers -12.6 to +8.9, 3191 port registers worst +8.4 (b)
+check unconstrained 0
+check placement 0
+check unrouted {unrouted}
+check supply 0
+"""
+
+
+def run(tmp_path, setup="14.8", unrouted="0", pending=""):
+    report = tmp_path / "report.log"
+    report.write_text(REPORT.format(setup=setup, unrouted=unrouted))
+    route = tmp_path / "route.log"
+    route.write_text("router violations: 0\n")
+    pending_file = tmp_path / "pending"
+    pending_file.write_text(pending)
+    command = [sys.executable, str(SCRIPT), "--report", str(report), "--route-log", str(route),
+               "--pending", str(pending_file)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_clean_report_passes(tmp_path):
+    assert run(tmp_path).returncode == 0
+
+
+def test_negative_slack_fails(tmp_path):
+    result = run(tmp_path, setup="-3.2")
+    assert result.returncode == 1
+    assert "flow_setup_slack -3.2 FAIL" in result.stdout
+
+
+def test_listed_miss_is_open(tmp_path):
+    result = run(tmp_path, setup="-3.2", pending="flow_setup_slack  3 ps short on one path\n")
+    assert result.returncode == 0
+
+
+def test_unrouted_net_fails(tmp_path):
+    assert run(tmp_path, unrouted="2").returncode == 1
+
+
+def test_missing_line_cannot_pass(tmp_path):
+    report = tmp_path / "report.log"
+    report.write_text("worst slack max 1.0\n")
+    route = tmp_path / "route.log"
+    route.write_text("router violations: 0\n")
+    command = [sys.executable, str(SCRIPT), "--report", str(report), "--route-log", str(route),
+               "--pending", str(tmp_path / "none")]
+    assert subprocess.run(command, capture_output=True, text=True).returncode == 2
