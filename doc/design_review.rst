@@ -4,7 +4,8 @@ Design Review
 The architecture was reviewed against the requirements before design work began, and again when
 the command scoreboard, fault order and slot count were changed. Each row gives a failing case that
 was shown on the plan, its severity, the fix or the reason for none, and the test or run that
-covers it. Bench runs are named by their ``+test`` argument, and flow runs by their stage.
+covers it. Bench runs are named by their ``+test`` argument, model runs by their make target, and
+flow runs by their stage.
 
 .. list-table::
    :header-rows: 1
@@ -39,13 +40,13 @@ covers it. Bench runs are named by their ``+test`` argument, and flow runs by th
      - Serious
      - A store slot closes to joins when it is picked, and its staging read follows its last
        join's staging write.
-     - ``make model``, ``coalesce``
+     - ``make model``, ``make model-variants``, ``coalesce``, ``reset``
    * - R5
      - A load piece joined a slot in the cycle its response freed it, and the row never completed.
      - Serious
      - The piece waits on the merge entry, which keeps the line until every piece on it has
        drained.
-     - ``make model``, ``coalesce``
+     - ``make model``, ``make model-variants``, ``coalesce``
    * - R6
      - Credits sent just after reset were dropped, and a reset of the engine alone with all credits
        held left none.

@@ -361,7 +361,7 @@ cycle of the next row's join. The fast-path trace needs credits held at zero unt
 queued, and then one credit a cycle. The resource trace needs credits held at zero until
 ``ENTRIES`` - 1 slots are taken, and then a split row. The arrival trace needs a stride-0 load tile
 whose first response is timed to the second row's join. The tests that the testbench has for them
-are given under Verification.
+are given under Protocol traces in Verification.
 
 The models leave out translation and walks (rows arrive translated, with a fault flag), the
 configuration barrier, the fault-clear write and stale packets, the tile register scoreboard, the
@@ -649,17 +649,23 @@ valid and ready outputs must be known after reset and low during it. A run is ch
      - The same at a round trip of ``SLOTS`` + 8.
      - The rate is within 2% of (``SLOTS`` + 2) / (R + 2) per 1000 cycles.
    * - ``split``
-     - Loads and stores at every byte offset, with lengths that cross lines and pages.
-     - The drain bound of 6 cycles on every load row (R11).
+     - Loads and stores at every byte offset, with lengths that cross lines and pages. Three tiles
+       of split load rows while the tile register file takes no writes.
+     - The drain bound of 6 cycles on every load row (R11). At least 64 load lines, the merge
+       buffer's capacity, are sent before the engine stops.
    * - ``coalesce``
      - Loads and stores at strides 0, 16 and 32, overlapping rows in program order, loads and
-       stores on one line in sequence, and stride-0 tiles at every round trip from 2 to 24.
-     - Data and store order where pieces join (R4, R5).
+       stores on one line in sequence, and stride-0 tiles at every round trip from 2 to 24. Split
+       rows whose pieces join two slots in the cycles their responses arrive, at round trips 1 to
+       4 and at each of the 64 positions of the drain's row table.
+     - Data and store order where pieces join (R4, R5), and every row finishing.
    * - ``faults``
      - A fault with rows in flight. Row 5 faulting while row 3 walks, with the walk answering good
        and faulting (R7). A store held valid across the fault completion (R8) and the sticky flush.
        Faults on piece 1 (R18), and piece 0 winning when both fault. Restart from the faulting
-       row. A younger command faulting while an older one walks (S3). A stale fault-clear write.
+       row. A younger command faulting while an older one walks (S3). An older row's walk fault
+       held in the lookahead behind a store stalled at the tile register read port, while a
+       younger row's walk answers without read permission. A stale fault-clear write.
      - Completion fields, mask and restart data.
    * - ``tlb``
      - One walk for each missing page, 8 and 16 rows in one page (R16), the store walk rule (S5),
@@ -667,8 +673,9 @@ valid and ready outputs must be known after reset and low during it. A run is ch
      - Walk counts for loads and stores.
    * - ``scoreboard``
      - A load then a store of one register (R3). Two loads of one register with the older slow in
-       the cache or in its walk, then a store (S2). A store behind a walking load (S1). Mixed
-       traffic on few registers.
+       the cache or in its walk, then a store (S2). A store behind a walking load (S1). A slow
+       2-row load and a store from the same register with 0 to 6 packets between them, with the
+       load in each of the 8 contexts. Mixed traffic on few registers.
      - Tile register order between commands.
    * - ``backpressure``
      - A random mix with ready at 40% on both tile register file ports and the walker, 50% credit
@@ -677,13 +684,16 @@ valid and ready outputs must be known after reset and low during it. A run is ch
    * - ``reset``
      - Reset after traffic. Six resets in mid-traffic with dispatch held valid (R17). A reset in
        each cycle of every handshake. Credits in the first cycles after reset and during reset
-       (R6). A long reset.
+       (R6). A long reset. Three of the protocol traces below, each after a reset that returns no
+       credits.
      - Registers, counter and flush cleared. The first packet accepted at edge m + 3. Credits
-       after reset counted and credits during reset lost.
+       after reset counted and credits during reset lost. The order of requests in the fast-path
+       trace.
    * - ``config``
      - Every register read and written, writes to read-only registers, unknown addresses, the
        address-space and invalidation barriers, and the fault-clear register during a flush.
-     - Read data, the exact lines count when idle, walk counts at the barriers.
+     - Read data, the exact lines count when idle, walk counts at the barriers. A read of 0x010
+       during a flush completes flushed with data 0.
    * - ``model``
      - Replay of the 12 cases of the reference model, which ``model/gen_cases.py`` writes to
        ``tests/cases``.
@@ -692,8 +702,86 @@ valid and ready outputs must be known after reset and low during it. A run is ch
      - A seeded random mix of loads, stores, faults and configuration packets.
      - Every check.
 
-At commit aeb3cb2 all twelve runs pass in ``signoff run --only lock,design,bench``, with the rates
+At commit e3bc013 all twelve runs pass in ``signoff run --only lock,design,bench``, with the rates
 given under Sizing and throughput and a largest drain latency of 6 cycles in the ``split`` run.
+
+Protocol traces
+~~~~~~~~~~~~~~~
+
+Each counterexample of the pipeline model has a directed test. The three that depend on credits
+start from a reset in which the L1 returns no credits, so the engine holds none while the rows
+allocate. The L1 then sends one credit a cycle, the first one 0 to 19 cycles after the last packet
+is accepted, so that the first credit falls at a different point of the allocation each time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Counterexample
+     - Run
+     - Test
+   * - Store request carries stale staging data
+     - ``reset``, ``coalesce``
+     - Store tiles of 32-byte rows at strides 32 and 0, then a load of the lines written. The
+       ``coalesce`` run repeats the strides over its sweep of round trips.
+   * - Request out of allocation order
+     - ``reset``
+     - A store to line A, then one load tile whose rows fall on lines A, A and B. The L1 must see
+       exactly three requests, in this order: the store to A, the load of A and the load of B.
+   * - No free slot for a piece of an allocated row
+     - ``reset``
+     - Load rows on ``ENTRIES`` - 1 consecutive lines, then a split store into the last of these
+       lines and the next, then loads of both lines.
+   * - Every row finishes
+     - ``coalesce``
+     - Stride-0 load tiles at every round trip from 2 to 24, and split rows whose pieces join two
+       slots in their response cycles.
+
+Mutation and coverage
+~~~~~~~~~~~~~~~~~~~~~
+
+Coverage and mutants are run with ``signoff run --only coverage,mutants``. The RTL is the same at
+both commits below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 32 24
+
+   * - Check
+     - Commit
+     - Result
+     - Limit
+   * - Line coverage
+     - aeb3cb2
+     - 99.8% (1,103 of 1,105)
+     - 90%
+   * - Branch coverage
+     - aeb3cb2
+     - 99.5% (407 of 409)
+     - 90%
+   * - Mutants, all logic
+     - e3bc013
+     - 27 of 30 caught
+     - 26 (85%)
+   * - Mutants, control logic
+     - e3bc013
+     - 18 of 20 caught
+     - 14 (70%)
+
+Mutants that the command proves equivalent or sets aside by its rules are not counted. None of
+the three survivors of the general draw changes a port, by the following reasoning, which was not
+proved:
+
+* The row stage's term of the configuration barrier (``!row_valid`` in ``pipeline_empty``) held
+  at 1. The barrier also needs the lookahead idle and its output register empty for two
+  consecutive cycles, so the row stage cannot hold a row through it.
+* The reset value of the round-robin pointer of bank 1, set 0 of the TLB. It only changes which
+  way of that set fills first.
+* The reset value of ``free_list[29]`` in the slot queue. With 10 slots the free list never holds
+  more than 10 entries, so entry 29 is written by a freed slot before it is read.
+
+The two survivors of the control draw, the lookahead's ``piece_replace`` update condition and bit
+54 of the drain's ``row_known`` held at 1, have not been analysed.
 
 The testbench leaves some things to other checks or does not yet do them:
 
@@ -704,7 +792,6 @@ The testbench leaves some things to other checks or does not yet do them:
   is free.
 * The stale rule is tested with a fault-clear write sent well before the fault completion, not at
   the last edge before the completion is sampled or at the edge that samples it.
-* The ``coalesce`` run meets the stale-data and arrival traces of the protocol models only through
-  its strides and its sweep of round trips, without timed credits. The fast-path and resource
-  traces have no directed test and are met only by chance in the ``backpressure`` and ``random``
-  runs.
+* The protocol traces are reached by sweeping the first credit's delay, the round trip and the
+  position in the drain's table. The testbench does not check that any one point of a sweep
+  reproduces the cycles of the model's trace.
