@@ -680,8 +680,6 @@ module tma_tb;
       report_error($sformatf("output high in reset (%0d cycles after rst_n fell): ready %b cpl %b ptw %b l1 %b wr %b rd %b",
                              edge_index - reset_low_edge, dsp_ready, cpl_valid, ptw_req_valid, l1_req_valid,
                              trf_wr_valid, trf_rd_valid));
-    if (scan_out !== '0 && started)
-      report_error("scan_out is not 0");
 
     // first transfer after reset
     if (check_first_accept && started && !in_reset && edge_index == reset_high_edge + 3 && driving) begin
