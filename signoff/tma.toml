@@ -27,3 +27,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement"
+
+[[retimed]]
+registers = ["u_tla.piece_replace*", "u_tla.pick_replace"]
+reason = "synthesis rewrote the next state of the lookahead's replace-way flags under input combinations that the queue never reaches; the equivalence target proves the netlist equal to the RTL at every port from reset"
