@@ -40,7 +40,7 @@ Outline and pins
      - ``clk`` in the middle of the edge.
 
 The outline and every pin coordinate of each revision are given in the pin placement files
-delivered with it. The outline of revision A is given in the run record of its floorplan.
+delivered with it. The outline of revision A is given in the run record "Revision A, first sign-off".
 
 The core's process and thermal monitor sits in an 18 um square keep-out inside the block, centred
 at 40% of revision A's width from the west edge and 65% of its height from the south edge. The
@@ -112,11 +112,10 @@ The block's power pins are its M9 straps, which carry VDD and VSS and connect to
 mesh. M8 and M9 carry no signal in the block.
 
 The macros' stated power is 72 mW. The plan's estimate for the block is about 120 mW at SS, or
-190 mA at 0.63 V, and the figure from the workload's activity is given in the run record of the
-power grid. The block's own static drop, from its M9 pins to its cells, is held to 3% of the
+190 mA at 0.63 V, and the figure from the workload's activity is given in the run record "Revision A, first sign-off".
+The block's own static drop, from its M9 pins to its cells, is held to 3% of the
 supply, 18.9 mV on each rail at SS. The drop from the bumps to the block's pins adds to it, and
-must be held within the chip's share of the budget. The peak current density at the pins is given
-in the run record of the power grid.
+must be held within the chip's share of the budget. The peak current density at the pins has not been measured yet.
 
 Views
 -----
@@ -144,4 +143,4 @@ Each revision is delivered with the views below, built by ``make`` from the repo
    * - Pin placement
      - Every pin's name, layer, edge and coordinates.
 
-The sign-off state of each revision is given in the run record of its sign-off.
+The sign-off state of revision A is given in the run record "Revision A, first sign-off".

@@ -443,8 +443,8 @@ slot. The plan had counted neither the drain's 64-row table nor the store row qu
 tree and repair add taps, end caps, port buffers and hold buffers (the 3,100 data and address
 inputs of the macros each have a 50 ps hold time). With that growth every slot count from 8 to 56
 gives more than the 82,000 placed instances of the requirements, and 8 comes nearest, at about
-104,000. ``SLOTS`` is therefore 8. The placed count is given in the run record of the first routed
-layout.
+104,000. ``SLOTS`` is therefore 8. Routed, the block holds about 110,000 cells and 102,741 without
+taps and fill, as the run record "Revision A, first route" gives.
 
 Floorplan
 ---------
@@ -460,13 +460,14 @@ macros take 16 x 8.36 x 28.0 = 3,745 um\ :sup:`2` for the two buffers and 16 x 6
 The plan's die of about 115 um by 230 um is an estimate. It corresponds to about 11,100
 um\ :sup:`2` of cells and taps, which is what 20,000 scan flip-flops (0.36 um\ :sup:`2` each for
 the one-drive scan cell) and about 40,000 other cells give. The outline is set from the first
-synthesis by this formula, rounded up to the row and track grid, and is given in the run record
-of the floorplan. The first synthesis has more cells than the plan assumed (see Sizing and
-throughput), so the outline will be larger than this estimate.
+synthesis by this formula, rounded up to the row and track grid, and is given in the run record "Revision A, first sign-off". At 8 slots it came out
+at 125.766 um by 251.532 um, larger than the plan's estimate because the first synthesis has more
+cells than the plan assumed (see Sizing and throughput).
 
 Revision B removes 0.05 W along the east edge. With the plan's estimate its utilization is
 15,937 / (109.25 x 230 - 324) = 64.3%, which leaves about 430 um\ :sup:`2` of repair below the
-66% limit. The figures of both revisions are given in the run records of their floorplans.
+66% limit. Revision A's figures are given in the run record "Revision A, first sign-off". Revision B has not
+been built yet.
 
 The macros block M1 to M4, and M5 and M7 run vertically, so M6 is the only horizontal layer over a
 macro or the keep-out. The macros are therefore kept in compact arrays with channels running west
@@ -599,12 +600,12 @@ core and is fed by the core's M9 mesh over its own M9 straps, which are its powe
 The macros' stated figures are 16 x 1.5 mW for the TLB macros and 16 x 3 mW for the buffer macros,
 72 mW in all. The plan's estimate for the whole block is about 120 mW, which is 190 mA at 0.63 V
 and about 4.5 W/mm\ :sup:`2` on the estimated die. The power at SS from the activity of the
-workload run is given in the run record of the power grid.
+workload run is given in the run record "Revision A, first sign-off".
 
 The block's static drop must stay within 3% of 0.63 V, 18.9 mV, on each rail, from its M9 pins to
 the cells at SS. The drop from the bumps to those pins belongs to the chip's share of the budget,
 because the drops of the two levels add. The M8 and M9 straps are sized from the drop at SS, and
-their widths and the measured drop are given in the run record of the power grid.
+their widths and the measured drop are given in the run record "Revision A, first sign-off".
 
 Scan and clock gating
 ---------------------
@@ -612,8 +613,7 @@ Scan and clock gating
 Every flip-flop is a scan flip-flop, and the design is full scan with clock gating. Sixteen chains
 of near-equal length are stitched by location after the first global placement, from ``scan_in``
 to ``scan_out`` on the south edge. With the 24,248 registers of the first synthesis at 8 slots, a
-chain holds about 1,516, which is 15.2 us of shift at 100 MHz. The chain lengths are given in the
-run record of scan insertion. ``scan_en`` gets a buffer tree.
+chain holds about 1,516, which is 15.2 us of shift at 100 MHz. The chain lengths are given in the run record "Revision A, first sign-off". ``scan_en`` gets a buffer tree.
 
 Clock gates are ``tma_clock_gate`` wrappers of the kit's integrated clock gate, with the test
 enable on ``scan_en``. The internal reset forces every gate enable on, so registers behind a gate
