@@ -21,23 +21,12 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M5 to M7 straps may take at most a tenth of the tracks
 set straps {
   M5 0.120 5.40 0.30
   M6 0.288 8.64 0.51
   M7 0.544 12.96 1.00
   M8 1.600 10.80 2.00
   M9 1.600 10.80 2.00
-}
-set track_pitch {M5 0.048 M6 0.064 M7 0.064}
-foreach {layer width pitch offset} $straps {
-  if {![dict exists $track_pitch $layer]} continue
-  set track [dict get $track_pitch $layer]
-  set share [expr {2 * ceil($width / $track + 1) * $track / $pitch}]
-  puts [format "straps on %s: %.1f%% of the tracks" $layer [expr {100 * $share}]]
-  if {$share > $strap_share_limit} {
-    error "straps on $layer take more than [expr {100 * $strap_share_limit}]% of the tracks"
-  }
 }
 
 # rails, straps and a mesh on M8 and M9, whose M9 straps are the block's supply pins
@@ -56,12 +45,42 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros: their M4 supply bars meet the M5 straps over them
+# macros: straps over each macro meet its M4 supply bars, and stacked vias take them up to
+# the M8 straps, since M6 alone spreads a macro's current along too few crossings. The
+# stacks' cut pitch keeps V6 at the deck's spacing.
 define_pdn_grid -name macros -macro -cells {fakeram_32x46 fakeregfile_64x64} -halo $macro_halo \
   -voltage_domains CORE
+lassign $macro_straps layer width pitch offset
+add_pdn_stripe -grid macros -layer $layer -width $width -pitch $pitch -offset $offset \
+  -spacing [expr {$pitch / 2 - $width}]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
+
+# M5 to M7 straps may take at most a tenth of the tracks over the core
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+foreach {layer track} {M5 0.048 M6 0.064 M7 0.064} {
+  set vertical [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"}]
+  set used 0.0
+  foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || [$box getWireShapeType] ne "STRIPE"} continue
+        set across [expr {double($vertical ? [$box getDX] : [$box getDY]) / $dbu}]
+        set along [expr {double($vertical ? [$box getDY] : [$box getDX]) / $dbu}]
+        set used [expr {$used + ceil($across / $track + 1) * $along}]
+      }
+    }
+  }
+  set share [expr {$used * $track / $core_width / $core_height}]
+  puts [format "straps on %s: %.1f%% of the tracks" $layer [expr {100 * $share}]]
+  if {$share > $strap_share_limit} {
+    error "straps on $layer take more than [expr {100 * $strap_share_limit}]% of the tracks"
+  }
+}
 
 # the stacks from M2 to M5 beside the keep-out, with their fill patches, come within spacing of
 # its M1 to M4 obstruction, so those near it are removed. Their rails keep the stacks further along.
