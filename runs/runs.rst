@@ -44,3 +44,21 @@ that changed the design or the flow are beside this table.
      - 0
      - 15,287 after routing
      - Revision A, first route
+   * - revision A, whole sign-off
+     - 10e2f1c
+     - GDS, sign-off
+     - +6.8 / 0 (sign-off)
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 15,043 (sign-off)
+     - Revision A, first sign-off
+   * - revision A, macro grid
+     - a659886
+     - GDS, sign-off power and ir
+     - +22.1 / 0 (flow)
+     - +5.8 (flow)
+     - 0
+     - 0
+     - about 15,000
+     - Revision A, first sign-off
