@@ -78,3 +78,9 @@ cross the macros. The strap shares are 9.4% of M5, 6.3% of M6 and 9.3% of M7.
 On the new grid ``routing`` and ``grid`` also pass, the router reports no violation, and the flow's
 own report gives +22.1 ps setup and +5.8 ps hold. The floorplan now prints 20 PDN-0257 warnings: the
 M2 rail along each macro's halo has no via up over that macro, and is fed from its ends.
+
+Sign-off's ``--only slack,drc,lvs`` on the new grid passed ``slack`` (36 of 36: setup +18.4 ps at
+SS, hold +5.2 ps at FF in the functional mode) and ``lvs`` (7 of 7). It failed ``drc`` on two rules that
+the old grid did not break, both in the new via stacks: 67 markers of M6.W.2 (M6 pads of the stacks
+1.54 um tall, at most 0.64 um) and 5 of V7.M7.EN.1 (V7 enclosure by M7). That miss stands in
+``signoff/pending``; the stacks need pads within the M6 width limit.

@@ -55,9 +55,9 @@ that changed the design or the flow are beside this table.
      - Revision A, first sign-off
    * - revision A, macro grid
      - a659886
-     - GDS, sign-off power and ir
-     - +22.1 / 0 (flow)
-     - +5.8 (flow)
+     - GDS, sign-off power, ir, slack, lvs, routing, grid
+     - +22.1 / 0 (flow); +18.4 (sign-off)
+     - +5.8 (flow); +5.2 (sign-off)
      - 0
      - 0
      - about 15,000
