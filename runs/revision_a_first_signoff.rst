@@ -84,3 +84,34 @@ SS, hold +5.2 ps at FF in the functional mode) and ``lvs`` (7 of 7). It failed `
 the old grid did not break, both in the new via stacks: 67 markers of M6.W.2 (M6 pads of the stacks
 1.54 um tall, at most 0.64 um) and 5 of V7.M7.EN.1 (V7 enclosure by M7). That miss stands in
 ``signoff/pending``; the stacks need pads within the M6 width limit.
+
+Two trials then limited the via arrays of the stacks (``add_pdn_connect -max_rows -max_columns``),
+each through the whole flow and ``--only drc,ir,power``. Neither met both limits, so the committed
+grid stays at a659886.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stack array
+     - VDD drop
+     - VSS drop
+     - drc
+     - Flow setup / hold (ps)
+   * - unlimited (a659886)
+     - 1.95%
+     - 1.97%
+     - 72 markers
+     - +22.1 / +5.8
+   * - at most 7 x 7 cuts
+     - 3.34%
+     - under 3%
+     - pass
+     - +33.4 / +9.4
+   * - at most 4 x 4 cuts
+     - 4.62%
+     - 3.69%
+     - pass
+     - +23.3 / +10.0
+
+The 7 x 7 stacks miss the VDD limit by 0.34 points at the same TLB macro, so the next step is
+7 x 7 stacks with one more M5 strap a rail over each TLB macro, or wider M8 straps over the TLB band.
