@@ -86,3 +86,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_lines_per_kcycle"
 min = 990
+
+# outline at 61% starting utilization, 125.766 x 251.532 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 31650
