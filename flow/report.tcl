@@ -38,3 +38,6 @@ foreach net {VDD VSS} {
   incr supply_faults [catch { check_power_grid -net $net }]
 }
 puts "check supply $supply_faults"
+
+# port registers by edge, and the sram clock pins against their registers
+source $flow_dir/clock_report.tcl

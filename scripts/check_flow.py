@@ -8,6 +8,9 @@ from pathlib import Path
 
 PORT_SKEW_PS = 30.0
 SLVT_SHARE_PCT = 28.0
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
+PORT_EDGES = ("west", "east", "north")
 
 
 def read_pending(path):
@@ -45,6 +48,17 @@ def measure(report, route_log):
     figures["flow_slvt_pct"] = float(find_all(r"SLVT (\S+)%", report, "SLVT share")[-1])
     skews = find_all(r"port registers worst ([+-]?\S+) ", report, "port register skew")
     figures["flow_port_skew_ps"] = max(abs(float(value)) for value in skews)
+
+    # port register skew against the mean of each edge, in every mode and corner
+    pattern = r"^\S+ port skew (\w+) (\w+) (\w+): \d+ registers, mean \S+ ps, worst ([+-]?\S+) ps from the edge mean"
+    edges = find_all(pattern, report, "port skew per edge")
+    found = {(mode, corner, edge) for mode, corner, edge, _ in edges}
+    for mode in MODES:
+        for corner in CORNERS:
+            for edge in PORT_EDGES:
+                if (mode, corner, edge) not in found:
+                    raise ValueError(f"no line for port skew at {mode} {corner} {edge}")
+    figures["flow_port_edge_skew_ps"] = max(abs(float(worst)) for *_, worst in edges)
     return figures
 
 
@@ -61,6 +75,8 @@ def judge(figures):
         misses.append("flow_slvt_pct")
     if figures["flow_port_skew_ps"] > PORT_SKEW_PS:
         misses.append("flow_port_skew_ps")
+    if figures["flow_port_edge_skew_ps"] > PORT_SKEW_PS:
+        misses.append("flow_port_edge_skew_ps")
     return misses
 
 

@@ -13,12 +13,27 @@ check unconstrained 0
 check placement 0
 check unrouted {unrouted}
 check supply 0
-"""
+{edges}"""
+
+EDGE_LINE = ("6_final port skew {mode} {corner} {edge}: 1150 registers, mean 308.1 ps, worst {worst} ps from the edge mean, "
+             "+11.7 ps from the mean of all\n")
 
 
-def run(tmp_path, setup="14.8", unrouted="0", pending=""):
+def edge_lines(worst, missing):
+    lines = ""
+    for mode in ("func", "shift"):
+        for corner in ("slow", "fast"):
+            for edge in ("west", "east", "north", "south"):
+                if edge == missing:
+                    continue
+                value = worst if (mode, corner, edge) == ("shift", "fast", "east") else "-13.4"
+                lines += EDGE_LINE.format(mode=mode, corner=corner, edge=edge, worst=value)
+    return lines
+
+
+def run(tmp_path, setup="14.8", unrouted="0", pending="", edge_worst="+8.0", missing_edge=None):
     report = tmp_path / "report.log"
-    report.write_text(REPORT.format(setup=setup, unrouted=unrouted))
+    report.write_text(REPORT.format(setup=setup, unrouted=unrouted, edges=edge_lines(edge_worst, missing_edge)))
     route = tmp_path / "route.log"
     route.write_text("router violations: 0\n")
     pending_file = tmp_path / "pending"
@@ -45,6 +60,24 @@ def test_listed_miss_is_open(tmp_path):
 
 def test_unrouted_net_fails(tmp_path):
     assert run(tmp_path, unrouted="2").returncode == 1
+
+
+def test_edge_skew_within_limit_passes(tmp_path):
+    result = run(tmp_path, edge_worst="-29.6")
+    assert result.returncode == 0
+    assert "flow_port_edge_skew_ps 29.6 pass" in result.stdout
+
+
+def test_edge_skew_over_limit_fails(tmp_path):
+    result = run(tmp_path, edge_worst="+31.2")
+    assert result.returncode == 1
+    assert "flow_port_edge_skew_ps 31.2 FAIL" in result.stdout
+
+
+def test_missing_edge_cannot_pass(tmp_path):
+    result = run(tmp_path, missing_edge="north")
+    assert result.returncode == 2
+    assert "port skew at func slow north" in result.stdout
 
 
 def test_missing_line_cannot_pass(tmp_path):
