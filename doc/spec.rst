@@ -607,6 +607,52 @@ the cells at SS. The drop from the bumps to those pins belongs to the chip's sha
 because the drops of the two levels add. The M8 and M9 straps are sized from the drop at SS, and
 their widths and the measured drop are given in the run record "Revision A, first sign-off".
 
+Macro feed
+~~~~~~~~~~
+
+The macros' supply pins are M4 bars across their full width, under their own M5 straps. Each M5
+strap meets the M8 mesh through a stacked via, so a macro's current passes through a few stacks
+and then along its straps to the bars. The drop is judged at the macros' Liberty power with the
+workload's activity plus their stated figures, which is 4.86 mW (7.7 mA) for a TLB macro and
+9.58 mW (15.2 mA) for a buffer macro. The sizes below follow from that current and the extraction
+rules' resistances (V5 11.8 ohm, V6 and V7 8.2 ohm a cut, M5 0.463 ohm a square).
+
+A stack of n cuts on each level has 28.2/n ohm. Its M6 pad must stay within the layer's maximum
+width of 0.64 um, which allows at most 7 rows at the 0.078 um cut pitch, so the cut count is set
+by the columns, that is by the strap width. M5 takes widths of 0.12 and 0.216 um, the latter with
+three columns, so a stack has 21 cuts (1.34 ohm) against 7 (4.03 ohm) on a 0.12 um strap. From
+a stack, a strap feeds the bars above and below it in parallel, with an effective resistance of
+2.25 ohm on a 0.12 um strap with two-cut V4 vias and 1.37 ohm on a 0.216 um strap with three-cut
+ones (TLB macro, ladder of its 14 bars). The M5 straps of the grid may take 10% of the layer's
+tracks, of which the core's straps take 5.9%. Wide macro straps at 2.0 um pitch take 4.3%, so their
+pitch is 2.4 um (3.7%). A TLB macro, 6.08 um wide, then has two straps of one rail and three of the
+other, and a buffer macro three of each.
+
+The drop at a macro is the drop of the mesh above it plus its current per stack times the stack and
+strap resistance. The mesh part (4.9 mV above the TLB band and 8.3 mV above the buffer macros) was
+fitted to the grids with 7-cut and 4-cut stacks, whose drops the fit gives within 0.3 mV. It
+overestimates the grid with unlimited stacks by 2 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro feed
+     - Stacks a rail on a TLB macro
+     - TLB macro drop
+     - Buffer macro drop
+   * - 0.12 um straps at 1.6 um, 7-cut stacks
+     - 3
+     - 21.0 mV (3.3%)
+     - 17.6 mV (2.8%)
+   * - 0.216 um straps at 2.4 um, 21-cut stacks
+     - 2
+     - 15.3 mV (2.4%)
+     - 15.2 mV (2.4%)
+
+The macro straps are therefore 0.216 um wide at a 2.4 um pitch, with stacks of at most 7 rows. The
+measured drop is given in the run record "Revision A, closure".
+
+
 Scan and clock gating
 ---------------------
 

@@ -47,7 +47,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: straps over each macro meet its M4 supply bars, and stacked vias take them up to
 # the M8 straps, since M6 alone spreads a macro's current along too few crossings. The
-# stacks' cut pitch keeps V6 at the deck's spacing.
+# stacks' cut pitch keeps V6 at the deck's spacing, and their rows are limited so that each
+# M6 pad stays within the layer's 0.64 um width; the straps are wide enough for three columns.
 define_pdn_grid -name macros -macro -cells {fakeram_32x46 fakeregfile_64x64} -halo $macro_halo \
   -voltage_domains CORE
 lassign $macro_straps layer width pitch offset
@@ -55,7 +56,8 @@ add_pdn_stripe -grid macros -layer $layer -width $width -pitch $pitch -offset $o
   -spacing [expr {$pitch / 2 - $width}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 \
+  -max_rows $macro_stack_cuts -max_columns $macro_stack_cuts
 
 pdngen
 

@@ -30,7 +30,8 @@ set pin_edge_margin 4.0
 # power grid and taps
 set tap_distance 25.0
 set strap_share_limit 0.10
-set macro_straps {M5 0.120 1.60 0.60}
+set macro_straps {M5 0.216 2.40 0.60}
+set macro_stack_cuts 7
 
 # placement
 set place_density 0.70
