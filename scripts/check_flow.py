@@ -7,6 +7,9 @@ import sys
 from pathlib import Path
 
 PORT_SKEW_PS = 30.0
+# sign-off has read up to this much less slack than the flow's own extraction
+SETUP_GAP_PS = 8.0
+HOLD_GAP_PS = 2.8
 SLVT_SHARE_PCT = 28.0
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
@@ -64,9 +67,9 @@ def measure(report, route_log):
 
 def judge(figures):
     misses = []
-    if figures["flow_setup_slack"] < 0:
+    if figures["flow_setup_slack"] < SETUP_GAP_PS:
         misses.append("flow_setup_slack")
-    if figures["flow_hold_slack"] < 0:
+    if figures["flow_hold_slack"] < HOLD_GAP_PS:
         misses.append("flow_hold_slack")
     for name in ("flow_unconstrained", "flow_placement", "flow_unrouted", "flow_supply", "flow_router_violations"):
         if figures[name] != 0:

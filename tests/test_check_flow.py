@@ -6,7 +6,7 @@ SCRIPT = Path(__file__).resolve().parent.parent / "scripts" / "check_flow.py"
 
 REPORT = """6_final: 409610 instances, 102741 cells, SLVT 5.9%
 worst slack max {setup}
-worst slack min 5.98
+worst slack min {hold}
 6_final clock slow: mean 303.6 ps, registers -11.1 to +17.5, 3191 port registers worst +11.7 (a)
 6_final clock fast: mean 185.2 ps, registers -12.6 to +8.9, 3191 port registers worst +8.4 (b)
 check unconstrained 0
@@ -31,9 +31,9 @@ def edge_lines(worst, missing):
     return lines
 
 
-def run(tmp_path, setup="14.8", unrouted="0", pending="", edge_worst="+8.0", missing_edge=None):
+def run(tmp_path, setup="14.8", hold="5.98", unrouted="0", pending="", edge_worst="+8.0", missing_edge=None):
     report = tmp_path / "report.log"
-    report.write_text(REPORT.format(setup=setup, unrouted=unrouted, edges=edge_lines(edge_worst, missing_edge)))
+    report.write_text(REPORT.format(setup=setup, hold=hold, unrouted=unrouted, edges=edge_lines(edge_worst, missing_edge)))
     route = tmp_path / "route.log"
     route.write_text("router violations: 0\n")
     pending_file = tmp_path / "pending"
@@ -51,6 +51,15 @@ def test_negative_slack_fails(tmp_path):
     result = run(tmp_path, setup="-3.2")
     assert result.returncode == 1
     assert "flow_setup_slack -3.2 FAIL" in result.stdout
+
+
+def test_slack_within_signoff_gap_fails(tmp_path):
+    result = run(tmp_path, setup="7.9")
+    assert result.returncode == 1
+    assert "flow_setup_slack 7.9 FAIL" in result.stdout
+    result = run(tmp_path, hold="2.5")
+    assert result.returncode == 1
+    assert "flow_hold_slack 2.5 FAIL" in result.stdout
 
 
 def test_listed_miss_is_open(tmp_path):
