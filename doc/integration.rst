@@ -4,76 +4,207 @@ Integration Notes
 ``tma`` is delivered as a hard macro, one for each core, placed with its west edge against the
 tile register file, its east edge against the L1 data cache, dispatch, the page walker and
 completion to the north, and the clock and scan to the south. The ports and their behaviour are
-given in the TMA Interface, and the floorplan and clocking in the TMA Specification.
+given in the TMA Interface, and the floorplan and clocking in the TMA Specification. Two revisions
+exist. Revision A is the first closure, and revision B is the same scan-inserted netlist in an
+outline narrowed at the east edge for the L1's tag-ECC column. Coordinates below are in um from
+the block's south-west corner, which is the same point in the chip for both revisions.
 
 Outline and pins
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 10 14 34
+   :widths: 30 35 35
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Outline (width x height)
+     - 125.766 x 251.532 um
+     - 119.448 x 251.532 um
+   * - East edge
+     - x = 125.766
+     - x = 119.448
+   * - Signal pins
+     - 2,568
+     - 2,568
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 9 13 38
 
    * - Edge
      - Ports
      - Pins
      - Layers
-     - Notes
+     - Placement
    * - West
      - ``trf_``
      - 1,042
      - M4 and M6
-     - In port order.
+     - In port order, y from 4.140 to 247.440.
    * - East
      - ``l1_``
      - 1,150
      - M4 and M6
-     - In port order.
+     - In port order, y from 4.092 to 247.440.
    * - North
      - ``dsp_``, ``cpl_``, ``ptw_``, ``rst_n``
      - 342
      - M5 and M7
-     - Grouped by link.
+     - Grouped by link, x from 4.140 to 115.344.
    * - South
      - ``clk``, ``scan_en``, ``scan_in``, ``scan_out``
      - 34
      - M5 and M7
-     - ``clk`` in the middle of the edge.
+     - x from 46.572 to 78.224, ``clk`` at 62.892.
 
-The outline and every pin coordinate of each revision are given in the pin placement files
-delivered with it. The outline of revision A is given in the run record "Revision A, first sign-off".
+Every pin's name, edge, layer and centre is in the pin table of each revision's views. The LEF
+obstructs M1 to M8 over the whole outline, except the monitor keep-out on M1 to M4, so the core
+reaches the block only at its pins. M9 is left open for the core's mesh, which lands on the supply
+pins. Signal pins carry no antenna values, because the kit's technology LEF has no antenna rules.
 
-The core's process and thermal monitor sits in an 18 um square keep-out inside the block, centred
-at 40% of revision A's width from the west edge and 65% of its height from the south edge. The
-block has no cell there and no routing on M1 to M4.
+Monitor keep-out
+----------------
 
-Revision B
-----------
-
-Revision B gives up a strip 5% of revision A's width along the east edge, for the L1's tag-ECC
-column. The south-west corner and the height are unchanged.
-
-* West, north and south pins keep their coordinates exactly.
-* East pins keep their order and layers, and move west with the edge by the width of the strip.
-* The monitor keep-out keeps its place in the chip.
-* The netlist is the scan-inserted netlist of revision A, proved equivalent, with the same
-  targets, at no more than 66% utilization.
-
-The east pin coordinates of revision B are given in its pin placement file.
-
-Clocks and port budgets
------------------------
-
-``clk`` is the core clock at 833 ps in functional mode and the tester's shift clock at 10 ns in
-shift mode. The core's clock controller selects between them ahead of the block. ``scan_en`` is 1
-only in shift mode. ``rst_n`` is synchronous to ``clk`` and must be low for at least 8 cycles.
-
-Every port is timed against the clock at the port registers, with the external delay below taken
-by the logic outside the block. The rest of the 833 ps period, less 25 ps of uncertainty, is the
-block's own.
+The core's process and thermal monitor sits in an 18 um square inside the block, from (41.306,
+154.496) to (59.306, 172.496), which is centred at 40% of revision A's width and 65% of the height.
+Revision B keeps it at the same coordinates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 22 22 22
+   :widths: 20 40 40
+
+   * - Layers
+     - Block
+     - Core
+   * - Placement, M1 to M4
+     - No cell, no wire. The LEF leaves the square open on these layers.
+     - The monitor and its own wiring, inside the square.
+   * - M5 to M7
+     - Signal wires and power straps cross the square.
+     - Nothing.
+   * - M8 and M9
+     - The block's mesh and supply pins cross the square.
+     - The core's M9 mesh on the block's supply pins.
+
+The kit's technology has no overlap layer, so the LEF outline is a full rectangle and the
+monitor's placement overlaps it. The core's placement check must allow that one overlap. The
+abstract offers no path out of the square, since the block's obstructions surround it on M1 to M4
+and cover it from M5 up. The monitor's connections therefore need a channel that the block
+does not reserve in either revision.
+
+Power
+-----
+
+The block's power pins are its M9 straps, which run the full height of the core and connect to the
+core's M9 mesh. M8 and M9 carry no signal in the block, and M8 holds the block's own mesh, which
+is why the LEF obstructs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 12 56
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - Centres (revision A)
+   * - VDD
+     - M9
+     - 11
+     - 1.6 um
+     - x = 8.48 + 10.8 k for k = 0 to 10, y from 1.071 to 250.299
+   * - VSS
+     - M9
+     - 12
+     - 1.6 um
+     - x = 3.08 + 10.8 k for k = 0 to 11, y from 1.071 to 250.299
+
+Revision B has the same straps but the VSS strap at x = 121.88, which lies past its east edge, so
+it has 11 of each. The core's M9 straps over the block must lie on these, with the block's net
+under each.
+
+The static drop from the bumps to a cell is shared between the chip and the block, because the two
+drops add. The block takes the drop from its M9 pins to its cells, and the chip must hold the drop
+from the bumps to the block's pins within the rest of its budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - Block's own limit, each rail at SS
+     - 3% of 0.63 V, 18.9 mV
+   * - Block's own drop, revision A
+     - Given in the run record "Revision A, closure"
+   * - Block's own drop, revision B
+     - Given in the run record of revision B's sign-off
+   * - Power at SS on the workload (estimate)
+     - 273.5 mW, of which 231.0 mW in the macros
+   * - Current at SS (estimate)
+     - 434 mA on each rail
+
+The power and current are estimates, because the SRAM macros' share comes from their typical
+view and their stated figures (1.5 mW for each 32x46 macro and 3 mW for each 64x64 macro). The
+power is the figure of the run record "Revision A, first sign-off".
+
+Clocks, scan and reset
+----------------------
+
+``clk`` is the only clock port. The core's clock controller selects between the PLL clock and the
+tester's shift clock ahead of the block, so each mode has one clock on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Port
+     - Edge
+     - Functional mode (``func``)
+     - Shift mode (``shift``)
+   * - ``clk``
+     - South, M5
+     - Core clock ``clk``, 833 ps.
+     - Shift clock ``scan_clk``, 10 ns.
+   * - ``scan_en``
+     - South, M5
+     - Held at 0.
+     - Held at 1. It also opens every clock gate.
+   * - ``scan_in[15:0]``
+     - South
+     - Not used, timed with a 300 ps budget.
+     - Chain inputs, 2 ns budget.
+   * - ``scan_out[15:0]``
+     - South
+     - Not used, timed with a 300 ps budget. The outputs follow the chains and are not 0.
+     - Chain outputs, 2 ns budget.
+   * - ``rst_n``
+     - North, M5
+     - Synchronous reset, 300 ps budget.
+     - 2 ns budget.
+
+The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,457 or 1,458 flip-flops
+each. The scan flip-flops have only an inverted output, so a chain may invert its data.
+
+``rst_n`` is active low and synchronous to ``clk``. It resets the engine together with its L1 port
+and its walker, and must be sampled low at 8 consecutive rising edges at least. It passes through
+two retiming registers, so ``dsp_ready`` and every valid output are 0 from the edge after the first
+low sample, and the first packet can be accepted three edges after the first high sample. Credits
+on ``l1_req_credit`` that arrive while ``rst_n`` is low are lost, and the L1 must return its buffer
+depth as credits after reset. The TMA Interface, section Reset, gives every edge.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the
+``clk`` pin. The external delay below is taken by the logic outside the block, and the rest of the
+833 ps period, less 25 ps of uncertainty, is the block's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 20 22 22
 
    * - Ports
      - Edge
@@ -95,52 +226,136 @@ block's own.
      - 460 ps
      - 348 ps
      - BUFx2, 5 fF
-   * - ``scan_``
-     - South
-     - 2 ns in shift mode
+   * - ``rst_n``, ``scan_``
+     - North, South
+     - 300 ps
+     - 508 ps
+     - BUFx2, 5 fF
+   * - Every port in shift mode
+     -
+     - 2 ns
      - 7.975 ns
      - BUFx2, 5 fF
 
-The clock latency from the ``clk`` pin to the port registers, and its spread over the corners,
-is given in the timing abstracts. The port registers of every edge lie within 30 ps of their mean
-arrival.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-Power
------
+   * - Mean clock arrival after the ``clk`` pin
+     - SS
+     - TT
+     - FF
+   * - Revision A
+     - 289.8 ps
+     - 218.5 ps
+     - 178.7 ps
+   * - Revision B
+     - 294.5 ps
+     - 221.4 ps
+     - 180.2 ps
 
-The block's power pins are its M9 straps, which carry VDD and VSS and connect to the core's M9
-mesh. M8 and M9 carry no signal in the block.
-
-The macros' stated power is 72 mW. The plan's estimate for the block is about 120 mW at SS, or
-190 mA at 0.63 V, and the figure from the workload's activity is given in the run record "Revision A, first sign-off".
-The block's own static drop, from its M9 pins to its cells, is held to 3% of the
-supply, 18.9 mV on each rail at SS. The drop from the bumps to the block's pins adds to it, and
-must be held within the chip's share of the budget. The peak current density at the pins has not been measured yet.
+The registers on port paths lie within 30 ps of the mean at every corner.
 
 Views
 -----
 
-Each revision is delivered with the views below, built by ``make`` from the repository.
+``make handoff REVISION=a`` (or ``b``) builds each revision's views from its routed database, and
+``make handoff-check`` checks them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 28 72
 
    * - View
      - Contents
-   * - GDS
+   * - ``tma.gds``
      - The routed layout merged with the cells and macros.
-   * - LEF
-     - The physical abstract, with pins, obstructions on M1 to M7 and the M9 power pins.
-   * - Liberty
-     - Timing abstracts at SS, FF and TT in functional mode.
+   * - ``tma.lef``
+     - Signal pins on M4 to M7, obstructions on M1 to M8 with the keep-out open on M1 to M4,
+       and the M9 supply pins.
+   * - ``tma_SS.lib``, ``tma_TT.lib``, ``tma_FF.lib``
+     - Timing abstracts in functional mode, each written with its corner alone.
+   * - ``tma.v``
+     - The routed netlist, with the scan chains stitched.
+   * - ``tma_SS.spef``, ``tma_TT.spef``, ``tma_FF.spef``
+     - Parasitics of the routed block. The kit has one set of extraction rules, so the three
+       files hold the same extraction.
+   * - ``tma_func.sdc``, ``tma_shift.sdc``
+     - The block's constraints in each mode, with the port budgets tied to a register's clock pin.
+   * - ``tma_pins.csv``
+     - Every signal pin's name, edge, layer and centre.
+
+The timing abstracts are used as follows.
+
+* The clock latency to the registers is in the clock tree path arcs of ``clk``, so the top must
+  time the block with propagated clocks.
+* The setup and hold arcs of the inputs already hold the block's derates (5% on cells and nets,
+  10% on the macros). The clock-to-output arcs hold none, and take the top's own 5% cell derate.
+* The arcs hold no clock uncertainty and no driving cell, since the top adds its own.
+* No port path passes through an SRAM macro, so the port arcs do not rest on the macros'
+  typical view. Each file's header marks the figures that do as estimates.
+
+``make handoff-check`` compares the LEF's size, pins, obstructions and supply pins, and the pin
+table, with the routed DEF. It reads each Liberty file back in OpenSTA and times setup and hold of
+one input and clock to output of one output on each edge, against the routed netlist with that
+corner's SPEF under the block's own constraints, at a 20 ps slew and a 5 fF load. An arc may be
+optimistic by 2 ps at most, which is under the 5 ps of hold margin that the block is routed with,
+and pessimistic by 1% of the period (8.33 ps) at most. The pessimism comes from the router's
+timer, which writes the model and takes the fastest of a cell's state-dependent arcs for early
+delays, where OpenSTA does not. For revision B the check also compares its pin table with
+revision A's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Largest difference of the 24 arcs
+     - SS
+     - TT
+     - FF
+   * - Revision A
+     - 0.69 ps
+     - 0.36 ps
+     - 0.45 ps
+   * - Revision B
+     - 5.63 ps
+     - 3.63 ps
+     - 0.47 ps
+
+Revision B's differences over 1 ps are all on the hold of ``dsp_valid``, where the model is
+pessimistic.
+
+Revision B
+----------
+
+Revision B gives up a strip along the east edge for the L1's tag-ECC column, and keeps everything
+else of revision A in the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision B against revision A
+   * - East edge
+     - Moves west by 6.318 um, from x = 125.766 to x = 119.448 (2,212 sites, at least 5% of
+       revision A's width).
+   * - East pins
+     - Move west with the edge by the same 6.318 um. Their order, layers and y coordinates are
+       unchanged.
+   * - West, north and south pins
+     - Unchanged, at exactly revision A's coordinates and layers.
+   * - Height and south-west corner
+     - Unchanged.
+   * - Monitor keep-out
+     - Unchanged, at (41.306, 154.496) to (59.306, 172.496).
+   * - Supply pins
+     - Revision A's straps, less the VSS strap at x = 121.88, which lies past the new edge.
    * - Netlist
-     - The routed Verilog netlist, with the scan chains stitched.
-   * - SPEF
-     - Parasitics at minimum and maximum RC.
-   * - SDC
-     - The constraints of each mode, ``func`` and ``shift``.
-   * - Pin placement
-     - Every pin's name, layer, edge and coordinates.
+     - Revision A's scan-inserted netlist, proved equivalent, with the same ports, chains and
+       targets, at no more than 66% utilization.
+   * - Timing abstracts
+     - New for revision B, from its own routing. Its clock latency and arcs differ from revision
+       A's.
 
 The sign-off state of revision A is given in the run record "Revision A, first sign-off".

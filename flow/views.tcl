@@ -34,4 +34,16 @@ read_spef $views_dir/tma_$corner.spef
 set clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
+puts [format "mean clock arrival at %s: %.1f ps" $corner [mean_clock_arrival clk]]
+
 write_timing_model -library_name tma_$corner -cell_name tma $views_dir/tma_$corner.lib
+
+# the header says which revision and corner the file is, and which figures are estimates
+set note "tma revision $::env(VIEWS_REVISION) at $corner, functional mode. The SRAM macros are timed\
+ from their typical view at every corner, so figures that rest on them are estimates."
+set model [open $views_dir/tma_$corner.lib]
+set text [read $model]
+close $model
+set model [open $views_dir/tma_$corner.lib w]
+puts -nonewline $model [string map [list {comment : "";} "comment : \"$note\";"] $text]
+close $model
