@@ -399,15 +399,16 @@ at 56 slots, within its 6 bits.
      - Measured
      - Note
    * - 8
-     - 7
-     - 1000
-     - 1000
-     - ``workload`` run, held to at least 990
-   * - 8
      - 8
      - 1000
-     -
-     - The largest round trip that the requirements cover.
+     - 1000
+     - ``workload`` run, held to at least 990. The largest round trip that the requirements
+       cover.
+   * - 8
+     - 9
+     - 909
+     - 909
+     - ``slow_l1`` run, 10 / 11
    * - 8
      - 16
      - 556
@@ -419,8 +420,8 @@ at 56 slots, within its 6 bits.
      -
      - With only ``SLOTS`` slots, 8 / 9.
 
-The measured figures are from ``signoff run --only lock,design,bench`` at commit aeb3cb2. The runs
-are described under Verification.
+The measured figures are from ``signoff run --only bench,coverage,mutants`` with the testbench
+described under Verification, on the frozen RTL.
 
 A merge entry is taken with its slot at allocation and freed when the drain has read the last
 piece on it, which is no later than the row's write to the tile register file, at most 6 cycles
@@ -652,7 +653,6 @@ overestimates the grid with unlimited stacks by 2 mV.
 The macro straps are therefore 0.216 um wide at a 2.4 um pitch, with stacks of at most 7 rows. The
 measured drop is given in the run record "Revision A, closure".
 
-
 Scan and clock gating
 ---------------------
 
@@ -670,9 +670,9 @@ Verification
 
 The self-checking testbench drives ``tma`` at its ports as the TMA Interface gives them. It models
 dispatch, the L1 (round trip, jitter, credit gaps and buffer depth), the page walker (latency and
-ready rate) and the tile register file (ready rate on both ports). A reference inside the testbench
-advances in dispatch order and checks every completion and every tile register write, and memory
-and the tile registers after each step. The L1 model fails a request sent without a credit, a slot
+ready rate, with the page table read as it takes a request) and the tile register file (ready rate
+on both ports). A reference inside the testbench advances in dispatch order and checks every
+completion and every tile register write, and memory and the tile registers after each step. The L1 model fails a request sent without a credit, a slot
 number above ``ENTRIES`` - 1, a load slot reused before its response, and a load with a store's
 mask or data. The walker model fails a request taken while a walk is outstanding. In every run the
 valid and ready outputs must be known after reset and low during it. A run is chosen with
@@ -688,12 +688,13 @@ valid and ready outputs must be known after reset and low during it. A run is ch
      - Checks
    * - ``workload``
      - 48 back-to-back 16-row tiles of aligned 64-byte load rows over 8 registers, at a round trip
-       of ``SLOTS`` - 1 with 64 credits, after the translations have been loaded.
+       of exactly ``SLOTS`` with 64 credits, after the translations have been loaded.
      - Prints ``FIGURE lines_per_kcycle``, the lines that the L1 port took per 1000 cycles between
        the first and last 64 requests, and fails below 990. Its activity is used for power.
    * - ``slow_l1``
-     - The same at a round trip of ``SLOTS`` + 8.
-     - The rate is within 2% of (``SLOTS`` + 2) / (R + 2) per 1000 cycles.
+     - The same at round trips of ``SLOTS`` + 1 and ``SLOTS`` + 8.
+     - Each rate is within 2% of (``SLOTS`` + 2) / (R + 2) per 1000 cycles. The rates are printed
+       as ``FIGURE slow_l1_by_one_lines_per_kcycle`` and ``FIGURE slow_l1_lines_per_kcycle``.
    * - ``split``
      - Loads and stores at every byte offset, with lengths that cross lines and pages. Three tiles
        of split load rows while the tile register file takes no writes.
@@ -703,8 +704,12 @@ valid and ready outputs must be known after reset and low during it. A run is ch
      - Loads and stores at strides 0, 16 and 32, overlapping rows in program order, loads and
        stores on one line in sequence, and stride-0 tiles at every round trip from 2 to 24. Split
        rows whose pieces join two slots in the cycles their responses arrive, at round trips 1 to
-       4 and at each of the 64 positions of the drain's row table.
-     - Data and store order where pieces join (R4, R5), and every row finishing.
+       4 and at each of the 64 positions of the drain's row table. The same join in each of the 64
+       positions with the next response on the slot number that piece 1 of the position's last
+       row used.
+     - Data and store order where pieces join (R4, R5), and every row finishing. A row whose
+       second piece joined in its response cycle takes that line from the merge buffer, not from
+       a later response.
    * - ``faults``
      - A fault with rows in flight. Row 5 faulting while row 3 walks, with the walk answering good
        and faulting (R7). A store held valid across the fault completion (R8) and the sticky flush.
@@ -715,8 +720,12 @@ valid and ready outputs must be known after reset and low during it. A run is ch
      - Completion fields, mask and restart data.
    * - ``tlb``
      - One walk for each missing page, 8 and 16 rows in one page (R16), the store walk rule (S5),
-       an invalidation behind a stalled load (R9), address-space tags, 256 entries and eviction.
-     - Walk counts for loads and stores.
+       an invalidation behind a stalled load (R9), address-space tags, 256 entries and eviction. A
+       page moved between a load's walk and a store's walk of it, with the store looked up after
+       the load's refill, and with the store waiting for the load's walk on piece 0 and on piece 1
+       in every lookahead entry.
+     - Walk counts for loads and stores. After the store's refill a load sees the new page alone,
+       because the refill replaces the load's entry.
    * - ``scoreboard``
      - A load then a store of one register (R3). Two loads of one register with the older slow in
        the cache or in its walk, then a store (S2). A store behind a walking load (S1). A slow
@@ -748,8 +757,9 @@ valid and ready outputs must be known after reset and low during it. A run is ch
      - A seeded random mix of loads, stores, faults and configuration packets.
      - Every check.
 
-At commit e3bc013 all twelve runs pass in ``signoff run --only lock,design,bench``, with the rates
-given under Sizing and throughput and a largest drain latency of 6 cycles in the ``split`` run.
+All twelve runs pass in ``signoff run --only bench,coverage,mutants`` on the frozen RTL, with the
+rates given under Sizing and throughput and a largest drain latency of 6 cycles in the ``split``
+run.
 
 Protocol traces
 ~~~~~~~~~~~~~~~
@@ -786,48 +796,78 @@ is accepted, so that the first credit falls at a different point of the allocati
 Mutation and coverage
 ~~~~~~~~~~~~~~~~~~~~~
 
-Coverage and mutants are run with ``signoff run --only coverage,mutants``. The RTL is the same at
-both commits below.
+Coverage and mutants are run with ``signoff run --only bench,coverage,mutants`` on the frozen RTL,
+with the command's own draw of mutants.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 32 24
+   :widths: 36 40 24
 
    * - Check
-     - Commit
      - Result
      - Limit
    * - Line coverage
-     - aeb3cb2
      - 99.8% (1,103 of 1,105)
      - 90%
    * - Branch coverage
-     - aeb3cb2
      - 99.5% (407 of 409)
      - 90%
    * - Mutants, all logic
-     - e3bc013
-     - 27 of 30 caught
+     - 27 of 30 caught, survivors 5, 26 and 27
      - 26 (85%)
    * - Mutants, control logic
-     - e3bc013
-     - 18 of 20 caught
+     - 20 of 20 caught
      - 14 (70%)
 
-Mutants that the command proves equivalent or sets aside by its rules are not counted. None of
-the three survivors of the general draw changes a port, by the following reasoning, which was not
-proved:
+Mutants that the command proves equivalent or sets aside by its rules are not counted. The table
+below gives every mutant that survived the first full pass, numbered as in the command's report.
+Each test that kills one was seen to fail on that mutant and to pass without it. The equivalence
+jobs compare a synthesis of the mutated RTL with the RTL from reset, with the macros compared at
+their pins, and are run by ``tools/mutant_equivalence.py``.
 
-* The row stage's term of the configuration barrier (``!row_valid`` in ``pipeline_empty``) held
-  at 1. The barrier also needs the lookahead idle and its output register empty for two
-  consecutive cycles, so the row stage cannot hold a row through it.
-* The reset value of the round-robin pointer of bank 1, set 0 of the TLB. It only changes which
-  way of that set fills first.
-* The reset value of ``free_list[29]`` in the slot queue. With 10 slots the free list never holds
-  more than 10 entries, so entry 29 is written by a freed slot before it is read.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
 
-The two survivors of the control draw, the lookahead's ``piece_replace`` update condition and bit
-54 of the drain's ``row_known`` held at 1, have not been analysed.
+   * - Mutant
+     - Location and change
+     - Outcome
+   * - 5
+     - Row generator, ``pipeline_empty``: the term ``!row_valid`` held at 1.
+     - Survives, not proved. The configuration barrier also needs the lookahead idle and its
+       output register empty in this cycle and the one before. A row that the lookahead took in
+       the cycle before keeps it busy. A row held back means a walk answer, which keeps the
+       lookahead busy, or a full lookahead, which moves its head into the output register. The
+       barrier therefore never rises while the row stage holds a row, and no port changes. Job
+       ``tools/mutant_row_barrier.yaml`` found no relation between the registers within a
+       budget of 15 minutes (no answer).
+   * - 26
+     - Lookahead, reset of ``tlb_next_way``: the reset of bank 1, set 0 is written to bank 0,
+       set 0, so that pointer keeps its value through a reset.
+     - Survives, and cannot be proved while the macros are compared at their pins. Only the way
+       of bank 1, set 0 that fills first changes. Ways are replaced round robin, a hit is found in
+       any way and the valid bits are reset, so the ports see the same translations and walks.
+       Job ``tools/mutant_tlb_pointer.yaml`` finds the write enable of the tag macro of bank 1,
+       way 0 differing after 50 cycles, which is a macro pin and no port.
+   * - 27
+     - Slot queue, reset of ``free_list``: bit 0 of the value of entry 29 inverted (28).
+     - Survives, not proved. The free list holds at most ``ENTRIES`` (10) slots, its read pointer
+       starts at 0 and its write pointer at 10, so entry 29 is written by a freed slot before the
+       read pointer reaches it. Job ``tools/mutant_free_list.yaml`` found no relation between the
+       registers within a budget of 40 minutes (no answer).
+   * - 105
+     - Lookahead, line 523: the condition ``accept & (tail == i[2:0])`` inverted in the update of
+       ``piece_replace`` of entry 4, piece 1, so a waiting store piece is not marked for
+       replacement when a load walk of its page answers.
+     - Killed by the ``tlb`` run. A store crosses into a page whose load walk is out, the page is
+       moved as that walk starts, and the load after the store must read the moved page alone.
+       The mutant leaves the load's entry beside the store's and the load reads the line of both
+       page numbers ORed.
+   * - 106
+     - Drain, ``row_known[54]`` held at 1.
+     - Killed by the ``coalesce`` run. The split row behind a stale slot number in entry 54 takes
+       its second line from the next response, which belongs to another row, and writes the wrong
+       data.
 
 The testbench leaves some things to other checks or does not yet do them:
 
@@ -841,3 +881,6 @@ The testbench leaves some things to other checks or does not yet do them:
 * The protocol traces are reached by sweeping the first credit's delay, the round trip and the
   position in the drain's table. The testbench does not check that any one point of a sweep
   reproduces the cycles of the model's trace.
+* The stale slot test of the ``coalesce`` run relies on the slot queue handing freed slots out
+  again in the order of their responses, which the TMA Interface leaves free. With another order
+  the test still checks data but may no longer reach its case.

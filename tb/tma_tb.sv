@@ -906,20 +906,28 @@ module tma_tb;
   endfunction
 
   // throughput
-  task automatic run_workload(bit slow);
+  function automatic int expected_rate(int round_trip);
+    if (round_trip <= slots)
+      return 1000;
+    return int'(real'(slots + 2) * 1000.0 / real'(round_trip + 2));
+  endfunction
+
+  // lines per 1000 cycles between the first and last 64 requests of 48 back-to-back tiles
+  task automatic measure_rate(int round_trip, output int rate, output int unsigned first_edge,
+                              output int unsigned last_edge);
     logic [47:0] region;
     int tiles;
     int first;
     int last;
-    int unsigned cycles;
-    int rate;
-    int target;
 
-    l1_round_trip = slow ? slots + 8 : slots - 1;
+    l1_round_trip = round_trip;
     l1_jitter = 0;
     walk_latency = 4;
     region = 48'h0000_0010_0000;
     tiles = 48;
+    rate = 0;
+    first_edge = 0;
+    last_edge = 0;
 
     // translations first, so the window holds no walk
     for (int p = 0; p < tiles / 4; p++)
@@ -939,21 +947,46 @@ module tma_tb;
     end
     first = 64;
     last = request_edges.size() - 65;
-    cycles = request_edges[last] - request_edges[first];
-    rate = int'((real'(last - first) * 1000.0) / real'(cycles));
-    if (!slow) begin
-      $display("FIGURE lines_per_kcycle %0d", rate);
-      $display("FIGURE steady_start_ns %0d", int'(real'(request_edges[first]) * period_ns));
-      $display("FIGURE steady_end_ns %0d", int'(real'(request_edges[last]) * period_ns));
-      if (rate < 990)
-        report_error($sformatf("%0d lines per 1000 cycles at a round trip of %0d, below 990", rate, l1_round_trip));
-    end else begin
-      target = int'(real'(slots + 2) * 1000.0 / real'(l1_round_trip + 2));
-      $display("FIGURE slow_l1_lines_per_kcycle %0d", rate);
-      $display("slow_l1: round trip %0d, expected %0d lines per 1000 cycles", l1_round_trip, target);
+    first_edge = request_edges[first];
+    last_edge = request_edges[last];
+    rate = int'((real'(last - first) * 1000.0) / real'(last_edge - first_edge));
+  endtask
+
+  // one line a cycle at a round trip of exactly SLOTS
+  task automatic run_workload();
+    int rate;
+    int unsigned first_edge;
+    int unsigned last_edge;
+
+    measure_rate(slots, rate, first_edge, last_edge);
+    $display("FIGURE lines_per_kcycle %0d", rate);
+    $display("FIGURE steady_start_ns %0d", int'(real'(first_edge) * period_ns));
+    $display("FIGURE steady_end_ns %0d", int'(real'(last_edge) * period_ns));
+    $display("workload: round trip %0d, %0d lines per 1000 cycles", slots, rate);
+    if (rate < 990)
+      report_error($sformatf("%0d lines per 1000 cycles at a round trip of %0d, below 990", rate, slots));
+  endtask
+
+  // the fall beyond SLOTS, one cycle over and eight over
+  task automatic run_slow_l1();
+    int rate;
+    int target;
+    int unsigned first_edge;
+    int unsigned last_edge;
+    int trips [2];
+
+    trips = '{slots + 1, slots + 8};
+    for (int i = 0; i < 2; i++) begin
+      measure_rate(trips[i], rate, first_edge, last_edge);
+      target = expected_rate(trips[i]);
+      if (i == 0)
+        $display("FIGURE slow_l1_by_one_lines_per_kcycle %0d", rate);
+      else
+        $display("FIGURE slow_l1_lines_per_kcycle %0d", rate);
+      $display("slow_l1: round trip %0d, %0d lines per 1000 cycles, expected %0d", trips[i], rate, target);
       if (real'(rate) < real'(target) * 0.98 || real'(rate) > real'(target) * 1.02)
         report_error($sformatf("%0d lines per 1000 cycles at a round trip of %0d, expected %0d within 2%%",
-                               rate, l1_round_trip, target));
+                               rate, trips[i], target));
     end
   endtask
 
@@ -1106,6 +1139,56 @@ module tma_tb;
     l1_slow_ppn = '1;
     l1_slow_extra = 0;
     check_all("split rows joining at the response");
+    run_stale_slot();
+  endtask
+
+  // a split row joins two slots in their response cycles, and the next response is on the slot
+  // number that piece 1 of the last row in its drain table entry used. Freed slots are handed out
+  // again in response order, so with one round trip for all lines the allocation ENTRIES later
+  // gets the same number. A trial of 65 rows moves the entry on by one, and the round trip is
+  // swept because the gap between the last two packets is not fixed.
+  task automatic run_stale_slot();
+    logic [35:0] vpn;
+    logic [47:0] line_base;
+    int split_rows;
+    int unsplit_rows;
+    int count;
+    int page;
+
+    vpn = 36'h3020;
+    l1_jitter = 0;
+    split_rows = (entries - 63 % entries) % entries;
+    unsplit_rows = 60 - split_rows;
+    for (int v = 0; v < 12; v++)
+      send(load_packet(page_base(vpn + 36'(v)), 0, 1, 8, 0));
+    wait_idle();
+
+    for (int trip = 2; trip <= 5; trip++) begin
+      l1_round_trip = trip;
+      for (int trial = 0; trial < 64; trial++) begin
+        // the row that leaves its piece 1 slot in the table entry, then 60 rows
+        send(load_packet(page_base(vpn + 36'd1) + 48'd32, 0, 1, 64, 5));
+        page = 2;
+        for (int done = 0; done < unsplit_rows; done += count) begin
+          count = (unsplit_rows - done < 16) ? unsplit_rows - done : 16;
+          send(load_packet(page_base(vpn + 36'(page)), 64, count, 64, page % 5));
+          page++;
+        end
+        for (int done = 0; done < split_rows; done += count) begin
+          count = (split_rows - done < 16) ? split_rows - done : 16;
+          send(load_packet(page_base(vpn + 36'(page)) + 48'd32, 128, count, 64, page % 5));
+          page++;
+        end
+        wait_idle();
+
+        // lines 60 and 61 alone, then 62 and 63, and the split row over 60 and 61
+        line_base = page_base(vpn) + 48'(60 * 64);
+        send(load_packet(line_base, 80, 3, 40, 6));
+        send(load_packet(line_base + 48'd48, 0, 1, 40, 7));
+        wait_idle();
+      end
+    end
+    check_all("split row behind a stale slot number");
   endtask
 
   task automatic clear_fault(string label);
@@ -1286,6 +1369,8 @@ module tma_tb;
   // translation: walk counts, store walks, barriers, capacity
   task automatic run_tlb();
     int walks_before;
+    int unsigned mark;
+    logic [35:0] vpn;
 
     walk_latency = 6;
     l1_round_trip = 12;
@@ -1343,6 +1428,52 @@ module tma_tb;
     send(store_packet(page_base(36'h5023), 64, 2, 64, 1));
     clear_fault("store to a read-only page");
     expect_walks(0, 36'h5023, 1, 1, "read-only page");
+
+    // the page moves between the load walk and the store walk; the store's refill replaces the
+    // load's entry, so the load after it finds the new page alone and no mixture of the two
+    send(load_packet(page_base(36'h5024), 64, 2, 64, 0));
+    wait_idle();
+    map_page(0, 36'h5024, 40'h0_00A4_0000, 4'b0011);
+    send(store_packet(page_base(36'h5024) + 48'h80, 64, 2, 64, 1));
+    wait_idle();
+    send(load_packet(page_base(36'h5024) + 48'h80, 64, 2, 64, 2));
+    send(load_packet(page_base(36'h5024) + 48'h40, 64, 1, 64, 3));
+    wait_idle();
+    expect_walks(0, 36'h5024, 1, 1, "page moved between the load and store walks");
+    restore_page(0, 36'h5024);
+
+    // the same with the store looked up while the load's walk is out, so that the answer marks
+    // the waiting store piece for replacement; piece 1 is tested on a store that crosses into
+    // the walked page from one already walked for a store, and nine rows a trial move the store
+    // through every entry of the lookahead queue
+    for (int trial = 0; trial < 8; trial++)
+      send(store_packet(page_base(36'h5080 + 36'(trial * 2)) + 48'h100, 0, 1, 8, 0));
+    send(load_packet(page_base(36'h5060), 64, 6, 8, 4));
+    wait_idle();
+    walk_slow_latency = 60;
+    for (int piece = 0; piece < 2; piece++)
+      for (int trial = 0; trial < 8; trial++) begin
+        vpn = (piece == 0) ? 36'h5070 + 36'(trial) : 36'h5081 + 36'(trial * 2);
+        walk_slow_vpn = vpn;
+        send(load_packet(page_base(36'h5060), 64, 6, 8, 4));
+        mark = now;
+        send(load_packet(page_base(vpn), 0, 1, 64, 5));
+        while (event_edge[EVENT_WALK_REQUEST] <= mark && now < mark + 2000)
+          @(posedge clk);
+        if (event_edge[EVENT_WALK_REQUEST] <= mark)
+          report_error($sformatf("no walk of page %h", vpn));
+        @(posedge clk);
+        map_page(0, vpn, 40'h0_00A4_0000 + 40'(piece * 8 + trial), 4'b0011);
+        send(store_packet(page_base(vpn) + ((piece == 0) ? 48'h40 : -48'd32), 0, 1, 64, 6));
+        wait_idle();
+        send(load_packet(page_base(vpn), 64, 1, 64, 7));
+        wait_idle();
+        expect_walks(0, vpn, 1, 1, $sformatf("store piece %0d behind a load walk of a moved page, trial %0d",
+                                             piece, trial));
+        restore_page(0, vpn);
+      end
+    walk_slow_vpn = '1;
+    send_idle(write_packet(REG_INVALIDATE, 0));
 
     // the invalidation is a barrier to a stalled load
     for (int v = 0; v < 4; v++)
@@ -2002,8 +2133,8 @@ module tma_tb;
     $display("SLOTS %0d", slots);
 
     case (test_name)
-      "workload": run_workload(0);
-      "slow_l1": run_workload(1);
+      "workload": run_workload();
+      "slow_l1": run_slow_l1();
       "split": run_split();
       "coalesce": run_coalesce();
       "faults": run_faults();

@@ -25,8 +25,7 @@ module tma_tb_walker
 
   logic busy;
   int unsigned due;
-  logic [35:0] walk_vpn;
-  logic [15:0] walk_asid;
+  page_entry_t walk_entry;
   longint unsigned draws;
 
   function automatic logic [63:0] random_value();
@@ -46,7 +45,6 @@ module tma_tb_walker
 
   always @(posedge clk) begin
     int delay;
-    page_entry_t entry;
     logic [63:0] noise;
 
     if (rst_n !== 1'b1) begin
@@ -59,8 +57,8 @@ module tma_tb_walker
         if (busy)
           report_error("walk request taken while a walk is outstanding");
         busy = 1'b1;
-        walk_vpn = ptw_req_vpn;
-        walk_asid = ptw_req_asid;
+        // the table is read as the walk starts, so a later change reaches only later walks
+        walk_entry = page_lookup(ptw_req_asid, ptw_req_vpn);
         total_walks++;
         if (ptw_req_store === 1'b1)
           store_walks[{ptw_req_asid, ptw_req_vpn}] = walks_of(ptw_req_asid, ptw_req_vpn, 1'b1) + 1;
@@ -79,11 +77,10 @@ module tma_tb_walker
       // answer
       noise = random_value();
       if (busy && due <= now + 1) begin
-        entry = page_lookup(walk_asid, walk_vpn);
         ptw_rsp_valid <= 1'b1;
-        ptw_rsp_fault <= entry.fault;
-        ptw_rsp_ppn <= entry.fault ? noise[39:0] : entry.ppn;
-        ptw_rsp_perm <= entry.fault ? noise[43:40] : entry.perm;
+        ptw_rsp_fault <= walk_entry.fault;
+        ptw_rsp_ppn <= walk_entry.fault ? noise[39:0] : walk_entry.ppn;
+        ptw_rsp_perm <= walk_entry.fault ? noise[43:40] : walk_entry.perm;
         busy = 1'b0;
       end else begin
         ptw_rsp_valid <= 1'b0;
