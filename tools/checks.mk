@@ -3,13 +3,15 @@
 
 PYTHON ?= python3
 NETLIST ?= $(BUILD)/2_place.v
-SYNTH_NETLIST ?= $(BUILD)/synth.v
+# a later revision has no synthesis of its own: it checks against revision A's
+SYNTH_NETLIST ?= $(if $(filter a,$(REVISION)),$(BUILD),$(A_BUILD))/synth.v
+SCAN_NETLIST ?= $(A_BUILD)/tma_scan.v
 CHECK_DIR ?= $(BUILD)/checks
 EQUIVALENCE_THREADS ?= 2
 EQUIVALENCE_BUDGET ?= 3600
 SIMULATION_SEED ?= 1
 
-.PHONY: equivalence scan-check x-check
+.PHONY: equivalence equivalence-scan scan-check x-check
 
 $(BUILD)/2_place.v: $(BUILD)/2_place.odb
 	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT) -log $(BUILD)/2_place_netlist.log tools/write_netlist.tcl > /dev/null \
@@ -17,18 +19,24 @@ $(BUILD)/2_place.v: $(BUILD)/2_place.odb
 
 # the synthesis stages guide eqcheck's search; the run that writes them must give the netlist
 # of the build again, byte for byte, or they describe another netlist
-$(CHECK_DIR)/stages/ladder.txt: $(BUILD)/synth.v
+$(CHECK_DIR)/stages/ladder.txt: $(SYNTH_NETLIST)
 	@rm -rf $(@D) $(CHECK_DIR)/stages_synth
 	@mkdir -p $(CHECK_DIR)/stages_synth
 	SYNTH_FILES=rtl/files.f SYNTH_SDC=constraints/tma_func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
 	  SYNTH_STAGES=$(abspath $(@D)) gatesyn tools/synth_stages.tcl $(CHECK_DIR)/stages_synth/synth.v \
 	  > $(CHECK_DIR)/stages_synth/synth.log 2>&1 || { tail -20 $(CHECK_DIR)/stages_synth/synth.log; exit 1; }
-	@cmp -s $(CHECK_DIR)/stages_synth/synth.v $(BUILD)/synth.v \
-	  || { echo "the synthesis with stages differs from $(BUILD)/synth.v"; exit 1; }
+	@cmp -s $(CHECK_DIR)/stages_synth/synth.v $(SYNTH_NETLIST) \
+	  || { echo "the synthesis with stages differs from $(SYNTH_NETLIST)"; exit 1; }
 
 equivalence: $(NETLIST) $(CHECK_DIR)/stages/ladder.txt
 	$(PYTHON) tools/equivalence.py --netlist $(NETLIST) --stages $(CHECK_DIR)/stages \
 	  --work $(CHECK_DIR)/equivalence_$(notdir $(basename $(NETLIST))) \
+	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
+
+# the netlist against revision A's scan-inserted one with scan_en free, so that the chains count too
+equivalence-scan: $(NETLIST) $(SCAN_NETLIST)
+	$(PYTHON) tools/netlist_equivalence.py --golden $(SCAN_NETLIST) --netlist $(NETLIST) \
+	  --work $(CHECK_DIR)/equivalence_scan_$(notdir $(basename $(NETLIST))) \
 	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
 
 scan-check: $(NETLIST)

@@ -16,6 +16,11 @@ FLOW_COMMON = flow/stage.tcl flow/setup.tcl flow/settings/tma_$(REVISION).tcl co
 FLOORPLAN_STEPS = floorplan macros scan_swap pins pdn
 PLACE_STEPS = place
 
+# revision A is laid out from its synthesis, and later revisions from revision A's scan-inserted
+# netlist, which their settings mark so that no flip-flop is swapped and no chain stitched again
+A_BUILD = build/tma
+LAYOUT_NETLIST = $(if $(filter a,$(REVISION)),$(BUILD)/synth.v,$(A_BUILD)/tma_scan.v)
+
 LAYOUT = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 
 define update_hash
@@ -39,16 +44,16 @@ $(BUILD)/synth.v: $(BUILD)/synth.hash
 	  gatesyn --run-record $(BUILD)/synth.record.json tools/synth.tcl $@ > $(BUILD)/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth.log; exit 1; }
 
-$(BUILD)/1_floorplan.hash: $(BUILD)/synth.v $(FLOW_COMMON) $(FLOORPLAN_STEPS:%=flow/%.tcl) FORCE
+$(BUILD)/1_floorplan.hash: $(LAYOUT_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_STEPS:%=flow/%.tcl) FORCE
 	$(update_hash)
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.hash
-	FLOW_INPUT=$(BUILD)/synth.v FLOW_OUTPUT=$@ FLOW_STEPS="$(FLOORPLAN_STEPS)" \
+	FLOW_INPUT=$(LAYOUT_NETLIST) FLOW_OUTPUT=$@ FLOW_STEPS="$(FLOORPLAN_STEPS)" \
 	  FLOW_SETTINGS=flow/settings/tma_$(REVISION).tcl FLOW_SDC=constraints/tma_func.sdc \
 	  $(LAYOUT) -log $(BUILD)/1_floorplan.log flow/stage.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/1_floorplan.log; exit 1; }
 
-# the place stage also writes the scan-inserted netlist, $(BUILD)/tma_scan.v
+# the place stage also writes the scan-inserted netlist, $(BUILD)/tma_scan.v, and its DEF
 $(BUILD)/2_place.hash: $(BUILD)/1_floorplan.odb $(FLOW_COMMON) $(PLACE_STEPS:%=flow/%.tcl) FORCE
 	$(update_hash)
 
@@ -61,7 +66,13 @@ $(BUILD)/2_place.odb: $(BUILD)/2_place.hash
 $(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb
 	@test -f $@
 
-$(BUILD)/2_place.def $(BUILD)/tma_scan.v: $(BUILD)/2_place.odb
+# revision A's build is brought up to date by a make of its own, which does nothing when it is
+ifneq ($(REVISION),a)
+$(A_BUILD)/synth.v $(A_BUILD)/tma_scan.v $(A_BUILD)/6_final.def: FORCE
+	$(MAKE) REVISION=a BUILD=$(A_BUILD) $@
+endif
+
+$(BUILD)/2_place.def $(BUILD)/tma_scan.v $(BUILD)/tma_scan.def: $(BUILD)/2_place.odb
 	@test -f $@
 
 # clock tree, routing and finish on 8 threads, with both modes timed from the clock tree on
@@ -95,7 +106,7 @@ $(BUILD)/4_groute.odb: $(BUILD)/4_groute.hash
 	  $(LATE_LAYOUT) -log $(BUILD)/4_groute.log flow/stage.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/4_groute.log; exit 1; }
 
-$(BUILD)/5_route.hash: $(BUILD)/4_groute.odb $(LATE_COMMON) flow/route.tcl FORCE
+$(BUILD)/5_route.hash: $(BUILD)/4_groute.odb $(LATE_COMMON) flow/route.tcl tools/routed_repair.tcl FORCE
 	$(update_hash)
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
@@ -114,7 +125,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 
 # timing on extracted parasitics, in a session of its own, since extraction drops the router's
 # patches from the database
-$(BUILD)/6_report.log: $(BUILD)/6_final.odb $(LATE_COMMON) flow/report.tcl
+$(BUILD)/6_report.log: $(BUILD)/6_final.odb $(LATE_COMMON) flow/report.tcl flow/clock_report.tcl
 	FLOW_INPUT=$(BUILD)/6_final.odb FLOW_OUTPUT=$@ FLOW_STEPS=report $(LATE_ENV) \
 	  $(LATE_LAYOUT) -log $@ flow/stage.tcl > /dev/null \
 	  || { tail -20 $@; exit 1; }
