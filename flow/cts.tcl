@@ -87,7 +87,7 @@ read_modes {estimate_parasitics -placement}
 report_clock_spread 3_cts_tree
 
 # setup, then hold in both modes at both corners
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin {*}$setup_repair_args
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -8,81 +8,88 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # written after stitching is exactly the synthesized one with scan
 global_placement -density $place_density -timing_driven -routability_driven -keep_resize_below_overflow 0
 
-# scan chains: sixteen strips of near-equal flip-flop count from west to east; each chain runs
-# north through the west half of its strip and back south through the east half
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# a netlist that is already scan-inserted keeps the chains that it was stitched with
+if {[info exists netlist_scan_inserted] && $netlist_scan_inserted} {
+  puts "scan chains: kept from the netlist"
+} else {
+  # scan chains: sixteen strips of near-equal flip-flop count from west to east; each chain runs
+  # north through the west half of its strip and back south through the east half
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
   }
-}
-set flops [lsort -integer -index 1 $flops]
-set chains 16
-set count [llength $flops]
+  set flops [lsort -integer -index 1 $flops]
+  set chains 16
+  set count [llength $flops]
 
-proc output_net {iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
+  proc output_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [ord::get_db_block] $name]
+      $iterm connect $net
+    }
+    return $net
   }
-  return $net
-}
 
-# cells left driving nothing once a scan output is taken from its tie
-proc remove_dangling {net} {
-  if {[llength [$net getBTerms]] > 0} return
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} return
-    lappend drivers [$iterm getInst]
-  }
-  odb::dbNet_destroy $net
-  foreach inst $drivers {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
+  # cells left driving nothing once a scan output is taken from its tie
+  proc remove_dangling {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} return
+      lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach input $inputs {
+        remove_dangling $input
       }
     }
-    odb::dbInst_destroy $inst
-    foreach input $inputs {
-      remove_dangling $input
+  }
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set order [concat [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $previous
     }
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net [$inst findITerm QN] "[$inst getName]_scan"]
+    }
+
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tie [$scan_out getNet]
+    $scan_out disconnect
+    if {$tie ne "NULL"} {
+      remove_dangling $tie
+    }
+    $scan_out connect $previous
+    puts "scan chain $chain: [llength $order] flip-flops"
   }
 }
 
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set order [concat [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
-
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
-  }
-  foreach flop $order {
-    set inst [lindex $flop 0]
-    [$inst findITerm SI] connect $previous
-    set previous [output_net [$inst findITerm QN] "[$inst getName]_scan"]
-  }
-
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tie [$scan_out getNet]
-  $scan_out disconnect
-  if {$tie ne "NULL"} {
-    remove_dangling $tie
-  }
-  $scan_out connect $previous
-  puts "scan chain $chain: [llength $order] flip-flops"
-}
-
-# the scan-inserted netlist, before any repair buffer
+# the scan-inserted netlist, before any repair buffer, and its placed database with the pins,
+# from which a later revision's sign-off judges what it keeps
 write_verilog $result_dir/tma_scan.v
+write_def $result_dir/tma_scan.def
 
 # electrical and timing repair at placement, ideal clocks
 # scan_en is freed while ports are buffered and nets repaired, so that it gets a port buffer and
@@ -92,7 +99,7 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_args
 detailed_placement
 check_placement
 

@@ -8,8 +8,7 @@ detailed_route {*}$route_layers
 # margin, so timing is repaired once more on the extracted wires, in both modes
 set extraction "-ext_model_file $platform/rcx_patterns.rules"
 read_modes {extract_parasitics {*}$extraction -for_timing}
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args $extraction -route_args $route_layers
+source $flow_dir/../tools/routed_repair.tcl
 
 set markers $result_dir/5_route_drc.rpt
 detailed_route -check_only -output_drc $markers
@@ -17,4 +16,3 @@ set file [open $markers]
 set violations [regexp -all -line {^violation type} [read $file]]
 close $file
 puts "router violations: $violations"
-puts "wiring faults: [check_wiring]"

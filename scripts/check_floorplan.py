@@ -411,6 +411,12 @@ def check_outline(report, settings, design):
     if settings["die_width"] > 0:
         report.check("die width", abs(width - settings["die_width"]) <= 1.0 / design.dbu,
                      f"{width:.3f} um against the setting {settings['die_width']:.3f} um")
+    # a revision narrower than the reference gives up at least the east strip
+    if settings["reference_width"] > 0:
+        limit = (1 - settings["east_strip"]) * ref
+        report.check("east strip given up", width <= limit,
+                     f"die width {width:.3f} um against at most {limit:.3f} um, the reference width "
+                     f"{ref:.3f} um less {100 * settings['east_strip']:g}%")
 
 
 def keepout_box(settings, design):
@@ -440,7 +446,7 @@ def check_utilization(report, settings, floorplan, masters):
     target = settings["utilization"]
     # a fixed outline (revision B) holds utilization to a ceiling, a solved one to the target
     if settings["die_width"] > 0:
-        passed = utilization <= target + UTILIZATION_TOLERANCE
+        passed = utilization <= target
         goal = f"at most {100 * target:.1f}%"
     else:
         passed = abs(utilization - target) <= UTILIZATION_TOLERANCE

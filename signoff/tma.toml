@@ -1,5 +1,7 @@
 include = "signoff/tma.limits.toml"
 design = "design.json"
+# the timing audit of the whole block took 54 minutes on an idle machine, near the default limit of 60
+patience = 2
 
 [files]
 synth = "build/tma/synth.v"

@@ -31,7 +31,7 @@ def edge_lines(worst, missing):
     return lines
 
 
-def run(tmp_path, setup="14.8", hold="5.98", unrouted="0", pending="", edge_worst="+8.0", missing_edge=None):
+def run(tmp_path, setup="14.8", hold="9.98", unrouted="0", pending="", edge_worst="+8.0", missing_edge=None):
     report = tmp_path / "report.log"
     report.write_text(REPORT.format(setup=setup, hold=hold, unrouted=unrouted, edges=edge_lines(edge_worst, missing_edge)))
     route = tmp_path / "route.log"
@@ -57,9 +57,9 @@ def test_slack_within_signoff_gap_fails(tmp_path):
     result = run(tmp_path, setup="7.9")
     assert result.returncode == 1
     assert "flow_setup_slack 7.9 FAIL" in result.stdout
-    result = run(tmp_path, hold="2.5")
+    result = run(tmp_path, hold="7.0")
     assert result.returncode == 1
-    assert "flow_hold_slack 2.5 FAIL" in result.stdout
+    assert "flow_hold_slack 7.0 FAIL" in result.stdout
 
 
 def test_listed_miss_is_open(tmp_path):

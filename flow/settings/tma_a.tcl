@@ -34,6 +34,7 @@ set macro_straps {M5 0.216 2.40 0.60}
 set macro_stack_cuts 7
 
 # placement
+set setup_repair_args {}
 set place_density 0.70
 
 # clock tree
@@ -52,4 +53,4 @@ set global_route_adjustment 0.25
 set route_setup_margin 15
 set slew_margin 10
 set routed_setup_margin 10
-set routed_hold_margin 5
+set routed_hold_margin 10

@@ -1,0 +1,62 @@
+# revision B: revision A's scan-inserted netlist in a die 5% narrower, at most 66% starting utilization
+
+# netlist: revision A's after scan swap and stitching, so neither step runs again
+set netlist_scan_inserted 1
+
+# floorplan; the die is revision A's less an east strip of at least 5% of its width, on whole sites
+# (2,212 of 0.054 um), and the reference width is revision A's, which keeps the keep-out, the
+# macros and the west, north and south pins where they are in revision A. The utilization is a
+# ceiling here, since the outline is fixed.
+set die_width 119.448
+set utilization 0.66
+set aspect_ratio 2.0
+set core_margin 1.08
+set reference_width 125.766
+set east_strip 0.05
+
+# monitor keep-out, centred at shares of the reference die
+set keepout_size 18.0
+set keepout_x 0.40
+set keepout_y 0.65
+
+# macros
+set macro_halo 1.08
+set macro_channel 4.32
+set array_row_channel 6.48
+set merge_array_x 0.38
+set merge_array_y 0.18
+set staging_array_gap 4.32
+set tlb_bank_gap 17.28
+set tlb_y_from_top 15.12
+
+# pins
+set pin_edge_margin 4.0
+
+# power grid and taps
+set tap_distance 25.0
+set strap_share_limit 0.10
+set macro_straps {M5 0.216 2.40 0.60}
+set macro_stack_cuts 7
+
+# placement; setup repair sizes and buffers but rebuilds no logic, which the frozen check of
+# the sign-off allows
+set setup_repair_args {-skip_pin_swap}
+set place_density 0.70
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 60
+set clock_macro_buffer BUFx16f_ASAP7_75t_L
+set trunk_width {M5 0.120 M6 0.160}
+set trunk_spacing {M5 0.072 M6 0.072}
+set cts_setup_margin 15
+set hold_margin 10
+
+# routing
+set global_route_adjustment 0.25
+set route_setup_margin 15
+set slew_margin 10
+set routed_setup_margin 10
+set routed_hold_margin 10
