@@ -1,8 +1,9 @@
 Design Review
 =============
 
-The architecture was reviewed against the requirements before design work began, and again when
-the command scoreboard, fault order and slot count were changed. Each row gives a failing case that
+The architecture was reviewed against the requirements before design work began, again when
+the command scoreboard, fault order and slot count were changed, and once more after the first full
+pass of revision A to GDS (rows P1 to P4). Each row gives a failing case that
 was shown on the plan, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument, model runs by their make target, and
 flow runs by their stage.
@@ -155,3 +156,29 @@ flow runs by their stage.
      - Serious
      - Each entry keeps a store-walked bit, and a store that hits a load walk walks again.
      - ``tlb``
+   * - P1
+     - Throughput was measured at a round trip of ``SLOTS`` - 1, below the edge of the requirement,
+       and the round trip of ``SLOTS`` had no measured figure.
+     - Moderate
+     - The workload figure is taken at a round trip of exactly ``SLOTS`` (1000 lines per 1000
+       cycles), and the fall one cycle beyond it is measured (909).
+     - ``workload``, ``slow_l1``
+   * - P2
+     - Three general and two control mutants survived, and the three were reasoned, not proved, to
+       change no port.
+     - Moderate
+     - Both control survivors are killed by new checks. The three general ones stay survivors,
+       since their equivalence jobs end undecided (specification, "Mutation and coverage").
+     - ``tlb``, ``coalesce``; ``tools/mutant_equivalence.py``
+   * - P3
+     - The skew at the port registers of each edge, and the macro clock pins' arrival against the
+       registers around them, were not reported on the closed layout.
+     - Minor
+     - The final report gives both per mode and corner, and the flow check holds each edge to 30 ps.
+     - run record "Revision A, closure"; ``make check-flow``
+   * - P4
+     - The README's figures did not all name their run and commit, nor which rest on the
+       typical-only SRAM views.
+     - Minor
+     - Every figure in the README's table names its run and commit, and the estimates are marked.
+     - README

@@ -62,3 +62,48 @@ that changed the design or the flow are beside this table.
      - 0
      - about 15,000
      - Revision A, first sign-off
+   * - revision A, macro stacks of at most 7 rows (trial)
+     - a659886 with trial settings
+     - GDS, sign-off drc, ir, power
+     - +33.4 / 0 (flow)
+     - +9.4 (flow)
+     - 0
+     - 0
+     - about 15,000
+     - Revision A, first sign-off
+   * - revision A, macro stacks of at most 4 rows (trial)
+     - a659886 with trial settings
+     - GDS, sign-off drc, ir, power
+     - +23.3 / 0 (flow)
+     - +10.0 (flow)
+     - 0
+     - 0
+     - about 15,000
+     - Revision A, first sign-off
+   * - revision A, wide macro straps, 21-cut stacks
+     - 24d87c0
+     - GDS, sign-off drc, ir, power, slack, lvs, grid, routing
+     - +26.2 / 0 (flow); +26.5 (sign-off)
+     - +9.1 (flow); +7.4 (sign-off)
+     - 0
+     - 0
+     - 14,979 (sign-off)
+     - Revision A, closure
+   * - revision A, whole sign-off from a clean checkout
+     - 48b698e
+     - GDS, sign-off
+     - +26.5 / 0 (sign-off)
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 14,979 (sign-off)
+     - Revision A, closure
+   * - revision B, runs 1 to 3
+     - uncommitted, before 8a8c266
+     - GDS, sign-off slack, routing
+     - +10.4 / 0 (flow); +33.0 (sign-off), run 3
+     - +10.1 (flow); +2.8 (sign-off), run 3
+     - 86 edges over the adjusted capacity
+     - 0
+     - about 15,000
+     - Revision B, first route
