@@ -299,7 +299,7 @@ The timing abstracts are used as follows.
 table, with the routed DEF. It reads each Liberty file back in OpenSTA and times setup and hold of
 one input and clock to output of one output on each edge, against the routed netlist with that
 corner's SPEF under the block's own constraints, at a 20 ps slew and a 5 fF load. An arc may be
-optimistic by 2 ps at most, which is under the 5 ps of hold margin that the block is routed with,
+optimistic by 2 ps at most, which is well under the 10 ps of hold margin that the block is routed with,
 and pessimistic by 1% of the period (8.33 ps) at most. The pessimism comes from the router's
 timer, which writes the model and takes the fastest of a cell's state-dependent arcs for early
 delays, where OpenSTA does not. For revision B the check also compares its pin table with
@@ -314,16 +314,20 @@ revision A's.
      - TT
      - FF
    * - Revision A
-     - 0.69 ps
-     - 0.36 ps
-     - 0.45 ps
+     - 4.24 ps, optimistic (fails)
+     - 0.38 ps
+     - 0.38 ps
    * - Revision B
-     - 5.63 ps
-     - 3.63 ps
-     - 0.47 ps
+     - 0.84 ps
+     - 0.33 ps
+     - 0.38 ps
 
-Revision B's differences over 1 ps are all on the hold of ``dsp_valid``, where the model is
-pessimistic.
+The figures are from the views of commit 8a8c266. Revision A's SS model gives the setup of
+``dsp_valid`` 4.1 to 4.2 ps shorter than OpenSTA does, so that check fails and stands as an open
+item. The path runs through two full adders (FAx1), whose arc from the internal carry output to
+the sum output OpenSTA reads with a warning (1212, a timing group from an output port) and the
+model's writer times differently. The top should allow 5 ps more setup on ``dsp_valid`` when it
+times revision A from its SS view.
 
 Revision B
 ----------

@@ -190,3 +190,55 @@ here had written half of its table when the hour ran out, with other layouts run
 Both sign-off configurations now set ``patience = 2``, which gives the audit two hours. Nothing of
 the audit's content was changed. That run's other figures are not kept as the record, since the
 routed hold margin changed after it.
+
+Whole sign-off at 8a8c266
+-------------------------
+
+``make signoff SIGNOFF_CORES="6 --record"`` ran from a clean checkout of 8a8c266, with ``build/``
+a new link under ``/var/cache``. It synthesized the frozen RTL, laid revision A out to GDS, passed
+the project's own checks (floorplan and utilization, flow report with the SLVT share and the port
+register skew per edge, equivalence of the routed netlist with the RTL, scan shift through all 16
+chains, four-state reset simulation), and then ran the whole sign-off of revision A, whose timing
+audit took 82 minutes. ``runs/signoff.csv`` holds its figures::
+
+    PASS  slack        36 of 36 items passed, 621 s
+    PASS  ir           2 of 2 items passed, 1488 s
+    PASS  drc          3 of 3 items passed, 1640 s
+    PASS  mutants      2 of 2 items passed, 1854 s
+    PASS  clocks       10 of 10 items passed, 4900 s
+    PASS  sdc          20 of 20 items passed, 4904 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_lines_per_kcycle=1000 bench_slow_l1_by_one_lines_per_kcycle=909
+             synth_cells=83514 die_area_um2=31634 cell_area_um2=14990 power_mw=273.5
+             setup_slack_ns=0.026652 hold_slack_ns=0.005392 timed_endpoints=1.0152e+05
+    SIGNOFF PASS tma: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS, TT, FF (both modes, functional)
+     - +26.7, +127.6, +174.6 ps
+   * - Hold at SS, TT, FF
+     - +21.9, +17.9, +5.4 ps
+   * - Static drop at SS
+     - 2.28% VDD (14.4 mV), 1.86% VSS (11.7 mV)
+   * - Power at SS on the workload
+     - 273.5 mW, of which 231.0 mW in the macros
+   * - Clock
+     - 289.5 ps insertion at SS, 22.7 ps skew, 13.2 ps port register skew, 39.9 ps slew
+   * - Cells
+     - 83,514 synthesized, 101,834 placed without taps and fill
+   * - Outline
+     - 125.766 x 251.532 um, 60.98% starting utilization
+   * - Wire
+     - 748,524 um, no router violation
+   * - Coverage and mutants
+     - 99.8% of lines and 99.5% of branches, 90% of general and 100% of control mutants
+
+Sign-off's hold at FF (+5.4 ps) lies 6.3 ps under the flow's own (+11.7 ps), within the 7.3 ps the
+flow check allows for. The DRC deck ran, as sign-off samples it, on 68 of the die's 338 windows;
+LVS traced the metal to the cells' pins, since the kit has no LVS deck. The SRAM paths, the power
+and the drop rest on the macros' typical-only Liberty and their stated power, so they are
+estimates.

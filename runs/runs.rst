@@ -89,7 +89,7 @@ that changed the design or the flow are beside this table.
      - 0
      - 14,979 (sign-off)
      - Revision A, closure
-   * - revision A, whole sign-off from a clean checkout
+   * - revision A, whole sign-off from a clean checkout (timing audit ran out of time)
      - 48b698e
      - GDS, sign-off
      - +26.5 / 0 (sign-off)
@@ -107,3 +107,12 @@ that changed the design or the flow are beside this table.
      - 0
      - about 15,000
      - Revision B, first route
+   * - revision A, whole sign-off from a clean checkout, SIGNOFF PASS
+     - 8a8c266
+     - GDS, sign-off
+     - +27.1 / 0 (flow); +26.7 (sign-off)
+     - +11.7 (flow); +5.4 (sign-off)
+     - 0
+     - 0
+     - 14,990 (sign-off)
+     - Revision A, closure

@@ -1,18 +1,19 @@
 name,figure,value
 tma,bench_drain_latency_max,6
 tma,bench_lines_per_kcycle,1000
+tma,bench_slow_l1_by_one_lines_per_kcycle,909
 tma,bench_slow_l1_lines_per_kcycle,555
-tma,bench_steady_end_ns,744
+tma,bench_steady_end_ns,745
 tma,bench_steady_start_ns,212
-tma,cell_area_um2,15042.9
+tma,cell_area_um2,14990.2
 tma,core_area_um2,30803.9
 tma,die_area_um2,31634.2
 tma,excepted_endpoints,0
 tma,exceptions,2
-tma,hold_slack_ns,0.003224
+tma,hold_slack_ns,0.005392
 tma,period_ns,0.833
-tma,power_mw,273.521
-tma,setup_slack_ns,0.006815
+tma,power_mw,273.503
+tma,setup_slack_ns,0.026652
 tma,synth_cells,83514
 tma,timed_endpoints,101524
-tma,wire_length_um,752516
+tma,wire_length_um,748524
