@@ -138,7 +138,7 @@ from the bumps to the block's pins within the rest of its budget.
    * - Block's own limit, each rail at SS
      - 3% of 0.63 V, 18.9 mV
    * - Block's own drop, revision A
-     - Given in the run record "Revision A, closure"
+     - 2.28% on VDD (14.4 mV), 1.86% on VSS (11.7 mV)
    * - Block's own drop, revision B
      - Given in the run record of revision B's sign-off
    * - Power at SS on the workload (estimate)
@@ -148,7 +148,8 @@ from the bumps to the block's pins within the rest of its budget.
 
 The power and current are estimates, because the SRAM macros' share comes from their typical
 view and their stated figures (1.5 mW for each 32x46 macro and 3 mW for each 64x64 macro). The
-power is the figure of the run record "Revision A, first sign-off".
+drop and power of revision A are those of its sign-off at 8a8c266 (run record "Revision A,
+closure").
 
 Clocks, scan and reset
 ----------------------

@@ -109,8 +109,9 @@ repair was called with ``-skip_pin_swap``, which also stops the rebuilding, in t
 tree and global route stages and in the repair arguments of the routed repair, passed the check
 (ports, logic and pin order, against the DEF that revision A's place stage writes beside
 ``tma_scan.v``). It routed with no router violation, and setup +29.3 ps and hold +11.3 ps in the
-flow, +41.1 ps and +7.8 ps in sign-off, better than run 3 on both. That option is not yet in the
-flow.
+flow, +41.1 ps and +7.8 ps in sign-off, better than run 3 on both. Revision B's settings now give
+every setup repair that option (``setup_repair_args``), and revision A's give none, so revision A's
+layout is unchanged by it.
 
 Checks
 ------
@@ -126,6 +127,19 @@ netlist equal to revision A's scan-inserted netlist register by register with ``
 swapped, and one with an AND gate turned into an OR gate, each failed the first proof.
 
 Sign-off ran its lock and design checks once, and its slack and routing checks on each run, and all
-passed. No whole sign-off has run on revision B, so its power, drop, DRC and LVS checks are still
-open, and its hand-off views and picture have not been made. Revision B has the same macro grid as
-revision A, so the via stack DRC markers listed for revision A are expected here too.
+passed.
+
+Run 4, at 8a8c266
+-----------------
+
+Run 4 is the committed flow: revision A's place stage with the macro feed of 24d87c0 and the routed
+hold margin of 10 ps, and revision B with the repair option above. In ``make signoff`` from a clean
+checkout of 8a8c266 it closed in the flow at +29.3 ps of setup and +11.3 ps of hold, with no router
+violation, 101,150 cells, 7.4% SLVT and 14.9 ps of port register skew on its worst edge. The floorplan,
+flow and pin checks passed, the scan shift passed through all 16 chains, and eqcheck proved the
+routed netlist equal to the RTL with ``scan_en`` at 0 (20 s) and to revision A's scan-inserted
+netlist register by register with ``scan_en`` free (3 s). Sign-off's frozen check, run alone on
+the same layout, passed (ports, logic and pin order). The hand-off views were built and their
+checks passed at every corner.
+
+No whole sign-off of revision B had completed at this commit.
