@@ -142,4 +142,48 @@ netlist register by register with ``scan_en`` free (3 s). Sign-off's frozen chec
 the same layout, passed (ports, logic and pin order). The hand-off views were built and their
 checks passed at every corner.
 
-No whole sign-off of revision B had completed at this commit.
+The same ``make signoff`` run then ran the whole sign-off of revision B, whose timing audit took
+about an hour. ``runs/signoff.csv`` holds its figures under ``tma_b``::
+
+    PASS  slack        36 of 36 items passed, 311 s
+    PASS  ir           2 of 2 items passed, 1203 s
+    PASS  drc          3 of 3 items passed, 1401 s
+    PASS  frozen       3 of 3 items passed, 164 s
+    PASS  clocks       10 of 10 items passed, 3820 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: synth_cells=83498 die_area_um2=30045 cell_area_um2=15001 power_mw=273.67
+             setup_slack_ns=0.041064 hold_slack_ns=0.007848 width_share_of_revision_a=0.94976
+    SIGNOFF PASS tma_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Setup at SS, hold at FF (both modes)
+     - +26.7 ps, +5.4 ps
+     - +41.1 ps, +7.8 ps
+   * - Static drop at SS, VDD and VSS
+     - 2.28%, 1.86%
+     - 2.28%, 1.86%
+   * - Power at SS on the workload
+     - 273.5 mW
+     - 273.7 mW
+   * - Clock skew, port register skew, clock slew
+     - 22.7 ps, 13.2 ps, 39.9 ps
+     - 23.8 ps, 11.2 ps, 37.4 ps
+   * - Placed cells without taps and fill
+     - 101,834
+     - 101,150
+   * - Wire
+     - 748,524 um
+     - 752,623 um
+   * - Frozen against revision A's scan-inserted netlist
+     - not applicable
+     - ports, logic and pin order kept; 17,794 cells added and 15,898 resized by repair
+
+The worst drop of both revisions is at the same TLB entry macro, which lies at the same place in
+both. Sign-off's hold at FF (+7.8 ps) lies 3.5 ps under the flow's own. The synthesized cell count
+of 83,498 is that of revision A's scan-inserted netlist, which sign-off counts as revision B's
+synthesis.

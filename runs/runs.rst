@@ -116,3 +116,12 @@ that changed the design or the flow are beside this table.
      - 0
      - 14,990 (sign-off)
      - Revision A, closure
+   * - revision B, whole sign-off from a clean checkout, SIGNOFF PASS
+     - 8a8c266
+     - GDS, sign-off
+     - +29.3 / 0 (flow); +41.1 (sign-off)
+     - +11.3 (flow); +7.8 (sign-off)
+     - 0
+     - 0
+     - 15,001 (sign-off)
+     - Revision B, first route
