@@ -1,6 +1,9 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CORES ?= 4
+# more options of the sign-off command for 'make signoff': --record writes the figures to runs/signoff.csv,
+# --release applies the release bars
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include tools/checks.mk
@@ -65,7 +68,7 @@ endif
 # every level from a clean checkout to GDS, then the whole sign-off and the own checks; revision B
 # follows revision A, since whole sign-off runs go one at a time
 signoff: layout check-floorplan check-flow checks $(if $(filter a,$(REVISION)),,check-pins)
-	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 ifeq ($(REVISION),a)
 	$(MAKE) REVISION=b BUILD=build/tma_b signoff
 endif

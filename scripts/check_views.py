@@ -20,19 +20,22 @@ KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
 SUPPLY_LAYER = "M9"
 SUPPLY_USES = {"VDD": "POWER", "VSS": "GROUND"}
 
-# one port of each edge that a register takes or drives
-ARC_INPUTS = ("trf_rd_data[0]", "l1_rsp_valid", "dsp_valid")
+# one port of each edge that a register takes or drives, and trf_rd_ready, whose setup path runs
+# through a full adder's carry-to-sum arc (below); --all-ports takes every port instead
+ARC_INPUTS = ("trf_rd_data[0]", "l1_rsp_valid", "dsp_valid", "trf_rd_ready")
 ARC_OUTPUTS = ("trf_wr_valid", "l1_req_valid", "cpl_valid")
 BOUNDARY_SLEW_PS = 20
 BOUNDARY_LOAD_FF = 5
 
 # The model's arcs are interpolated in its tables, and an output's own net is folded into its
 # arcs, which stays well under 1 ps at an index slew and the constraints' load. The model may be
-# optimistic by 2 ps at most, under the 5 ps of hold margin that the block is routed with. The
-# router's timer, which writes the model, takes the fastest of a cell's state-dependent arcs for
-# early delays where OpenSTA does not, so the model can be pessimistic for hold (5.6 ps on one
+# optimistic by 2 ps at most, well under the 10 ps of hold margin that the block is routed with.
+# The router's timer, which writes the model, takes the fastest of a cell's state-dependent arcs
+# for early delays where OpenSTA does not, so the model can be pessimistic for hold (5.6 ps on one
 # path of revision B at SS). Pessimism costs the top margin but hides no miss, so it may reach
-# 1% of the period, the bound that sign-off sets on rebuilt Liberty figures.
+# 1% of the period, the bound that sign-off sets on rebuilt Liberty figures. The model's writer
+# also leaves out the arc from a full or half adder's inverted carry output to its sum output
+# (CON to SN), which OpenSTA times, so a path through it is optimistic in the model.
 OPTIMISM_PS = 2.0
 PESSIMISM_PS = 8.33
 
@@ -400,9 +403,9 @@ def check_reference_pins(report, table, reference):
 
 # Liberty against the block's own timing
 
-def run_side(side, views, platform, log, corner=None, wrapper=None, sdc=None):
+def run_side(side, views, platform, log, corner=None, wrapper=None, sdc=None, ports=(ARC_INPUTS, ARC_OUTPUTS)):
     environment = dict(os.environ, CHECK_SIDE=side, CHECK_VIEWS=str(views), PLATFORM_DIR=str(platform),
-                       CHECK_INPUTS=" ".join(ARC_INPUTS), CHECK_OUTPUTS=" ".join(ARC_OUTPUTS),
+                       CHECK_INPUTS=" ".join(ports[0]), CHECK_OUTPUTS=" ".join(ports[1]),
                        CHECK_SLEW=str(BOUNDARY_SLEW_PS), CHECK_LOAD=str(BOUNDARY_LOAD_FF))
     if corner:
         environment["CHECK_CORNER"] = corner
@@ -426,12 +429,12 @@ def read_arcs(text):
     return arcs
 
 
-def write_wrapper(path, lef):
+def write_wrapper(path, lef, ports=(ARC_INPUTS, ARC_OUTPUTS)):
     widths = {}
     directions = {}
     for name, pin in lef["pins"].items():
         base, _, index = name.partition("[")
-        if base in [port.partition("[")[0] for port in ARC_INPUTS + ARC_OUTPUTS + ("clk",)]:
+        if base in [port.partition("[")[0] for port in ports[0] + ports[1] + ("clk",)]:
             widths[base] = max(widths.get(base, 0), int(index.rstrip("]")) + 1 if index else 0)
             directions[base] = pin["direction"].lower()
     if "clk" not in widths:
@@ -472,17 +475,28 @@ def liberty_pins(text):
     return {name: direction for name, direction in pins.items() if name not in buses}
 
 
-def time_corner(views, corner, platform, sdc, work):
+def time_corner(views, corner, platform, sdc, work, ports):
     wrapper = work / "tma_wrapper.v"
-    model_code, model_log = run_side("model", views, platform, work / f"model_{corner}.log", corner, wrapper)
-    block_code, block_log = run_side("block", views, platform, work / f"block_{corner}.log", corner, sdc=sdc)
+    model_code, model_log = run_side("model", views, platform, work / f"model_{corner}.log", corner, wrapper,
+                                     ports=ports)
+    block_code, block_log = run_side("block", views, platform, work / f"block_{corner}.log", corner, sdc=sdc,
+                                     ports=ports)
     return model_code, model_log, block_code, block_log
 
 
-def check_liberty(report, views, platform, sdc, lef, jobs, work):
-    write_wrapper(work / "tma_wrapper.v", lef)
+def every_port(lef):
+    """Every signal input but the clock, and every output, from the abstract."""
+    signals = [(name, pin["direction"].lower()) for name, pin in lef["pins"].items()
+               if pin["use"] not in ("POWER", "GROUND") and name != "clk"]
+    return (tuple(name for name, direction in signals if direction == "input"),
+            tuple(name for name, direction in signals if direction == "output"))
+
+
+def check_liberty(report, views, platform, sdc, lef, jobs, work, all_ports=False):
+    ports = every_port(lef) if all_ports else (ARC_INPUTS, ARC_OUTPUTS)
+    write_wrapper(work / "tma_wrapper.v", lef, ports)
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = dict(zip(CORNERS, pool.map(lambda corner: time_corner(views, corner, platform, sdc, work),
+        results = dict(zip(CORNERS, pool.map(lambda corner: time_corner(views, corner, platform, sdc, work, ports),
                                              CORNERS)))
     expected = {name: pin["direction"].lower() for name, pin in lef["pins"].items()
                 if pin["use"] not in ("POWER", "GROUND")}
@@ -503,7 +517,7 @@ def check_liberty(report, views, platform, sdc, lef, jobs, work):
             continue
         rows, misses = compare_arcs(read_arcs(model_log), read_arcs(block_log))
         for label, ours, theirs, difference in rows:
-            if difference is not None:
+            if difference is not None and (not all_ports or abs(difference) > 0.5):
                 print(f"  {corner} {label:34s} model {ours:9.2f}  block {theirs:9.2f}  {difference:+6.2f} ps")
         worst = max((abs(row[3]) for row in rows if row[3] is not None), default=0.0)
         bounds = f"{OPTIMISM_PS} ps optimistic and {PESSIMISM_PS} ps pessimistic"
@@ -522,11 +536,13 @@ def main():
     parser.add_argument("--pins", help="pin table (default: tma_pins.csv in the views)")
     parser.add_argument("--reference-pins", help="pin table of revision A, for another revision")
     parser.add_argument("--jobs", type=int, default=1, help="corners timed at once")
+    parser.add_argument("--all-ports", action="store_true",
+                        help="compare the arcs of every port, not one of each edge (about half an hour a corner)")
     args = parser.parse_args()
 
     views = Path(args.views)
     platform = Path(os.environ.get("PLATFORM_DIR", DEFAULT_PLATFORM))
-    work = views / "check"
+    work = views / ("check_all" if args.all_ports else "check")
     report = Report()
     try:
         design = read_def(args.def_file)
@@ -546,7 +562,7 @@ def main():
             report.check("lef read", code == 0 and not complaints and count,
                          f"{count.group(1)} pins in OpenROAD" if code == 0 and not complaints and count
                          else first(complaints, 2) or f"OpenROAD exited {code}")
-            check_liberty(report, views, platform, args.sdc, lef, args.jobs, work)
+            check_liberty(report, views, platform, args.sdc, lef, args.jobs, work, args.all_ports)
     except (ReadError, OSError) as error:
         print(f"ERROR cannot read: {error}")
         return 2
