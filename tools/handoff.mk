@@ -11,7 +11,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,tma.gds tma.lef tma.v tma_pins.csv) \
 HANDOFF_REFERENCE ?= build/tma/handoff/tma_pins.csv
 HANDOFF_CHECK_JOBS ?= 3
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-check-all
 handoff: $(HANDOFF_VIEWS)
 
 $(HANDOFF)/tma.gds: $(BUILD)/6_final.gds
@@ -45,3 +45,9 @@ handoff-check: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/check_views.py --views $(HANDOFF) --def $(BUILD)/6_final.def \
 	  --sdc constraints/tma_views.sdc --jobs $(HANDOFF_CHECK_JOBS) \
 	  $(if $(filter-out a,$(REVISION)),--reference-pins $(HANDOFF_REFERENCE))
+
+# the same comparison of the Liberty views over every port, not one of each edge (about half an
+# hour a corner); not part of CI
+handoff-check-all: $(HANDOFF_VIEWS)
+	$(PYTHON) scripts/check_views.py --views $(HANDOFF) --def $(BUILD)/6_final.def \
+	  --sdc constraints/tma_views.sdc --jobs $(HANDOFF_CHECK_JOBS) --all-ports
