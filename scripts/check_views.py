@@ -31,11 +31,13 @@ BOUNDARY_LOAD_FF = 5
 # arcs, which stays well under 1 ps at an index slew and the constraints' load. The model may be
 # optimistic by 2 ps at most, well under the 10 ps of hold margin that the block is routed with.
 # The router's timer, which writes the model, takes the fastest of a cell's state-dependent arcs
-# for early delays where OpenSTA does not, so the model can be pessimistic for hold (5.6 ps on one
-# path of revision B at SS). Pessimism costs the top margin but hides no miss, so it may reach
-# 1% of the period, the bound that sign-off sets on rebuilt Liberty figures. The model's writer
-# also leaves out the arc from a full or half adder's inverted carry output to its sum output
-# (CON to SN), which OpenSTA times, so a path through it is optimistic in the model.
+# for early delays and the slowest for late ones where OpenSTA does not, so the model can be
+# pessimistic: 5.6 ps for hold on one sampled path of revision B at SS, and 12 ps over every port,
+# on ptw_rsp_fault through an AO32x1 behind a heavily loaded input buffer. Pessimism costs the
+# top margin but hides no miss, so it may reach 1% of the period, the bound that sign-off sets on
+# rebuilt Liberty figures. The model's writer also leaves out the arc from a full or half adder's
+# inverted carry output to its sum output (CON to SN), which OpenSTA times, so a path through it
+# is optimistic in the model.
 OPTIMISM_PS = 2.0
 PESSIMISM_PS = 8.33
 
@@ -447,14 +449,21 @@ def write_wrapper(path, lef, ports=(ARC_INPUTS, ARC_OUTPUTS)):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def compare_arcs(model, block):
-    """Rows of (arc, model ps, block ps, difference ps) and the arcs that miss."""
+def compare_arcs(model, block, unconstrained_ok=False):
+    """Rows of (arc, model ps, block ps, difference ps) and the arcs that miss. An arc that neither
+    side times (a port held constant, or one without a register behind it) misses too, unless
+    unconstrained_ok, for a comparison over every port."""
     rows = []
     misses = []
     for key in sorted(set(model) | set(block)):
         ours = model.get(key)
         theirs = block.get(key)
         label = " ".join(key)
+        if ours is None and theirs is None:
+            rows.append((label, None, None, None))
+            if not unconstrained_ok:
+                misses.append(f"{label} timed on neither side")
+            continue
         if ours is None or theirs is None:
             rows.append((label, ours, theirs, None))
             misses.append(f"{label} only in the {'block' if ours is None else 'model'}")
@@ -515,14 +524,16 @@ def check_liberty(report, views, platform, sdc, lef, jobs, work, all_ports=False
         if block_code != 0 or re.search(r"^Error", block_log, re.M):
             report.check(f"liberty {corner} arcs", False, f"the block could not be timed, see {work}/block_{corner}.log")
             continue
-        rows, misses = compare_arcs(read_arcs(model_log), read_arcs(block_log))
+        rows, misses = compare_arcs(read_arcs(model_log), read_arcs(block_log), unconstrained_ok=all_ports)
+        untimed = sum(1 for row in rows if row[1] is None and row[2] is None)
         for label, ours, theirs, difference in rows:
             if difference is not None and (not all_ports or abs(difference) > 0.5):
                 print(f"  {corner} {label:34s} model {ours:9.2f}  block {theirs:9.2f}  {difference:+6.2f} ps")
         worst = max((abs(row[3]) for row in rows if row[3] is not None), default=0.0)
         bounds = f"{OPTIMISM_PS} ps optimistic and {PESSIMISM_PS} ps pessimistic"
+        untimed_note = f" ({untimed} timed on neither side)" if untimed else ""
         report.check(f"liberty {corner} arcs", not misses and rows,
-                     f"{len(rows)} arcs within {bounds} of the block, largest difference {worst:.2f} ps"
+                     f"{len(rows)} arcs{untimed_note} within {bounds} of the block, largest difference {worst:.2f} ps"
                      if not misses and rows else (f"{len(misses)} beyond {bounds}: {first(misses)}"
                                                   if misses else "no arcs reported"))
 

@@ -180,3 +180,14 @@ def test_arc_missing_from_the_model_fails():
 def test_liberty_pins_skip_bus_names():
     text = "pin clk input\npin trf_rd_data input\npin trf_rd_data[0] input\npin cpl_valid output\n"
     assert check_views.liberty_pins(text) == {"clk": "input", "trf_rd_data[0]": "input", "cpl_valid": "output"}
+
+
+def test_arc_timed_on_neither_side_fails():
+    _, misses = check_views.compare_arcs({("scan_en", "setup", "rise"): None}, {("scan_en", "setup", "rise"): None})
+    assert misses == ["scan_en setup rise timed on neither side"]
+
+
+def test_arc_timed_on_neither_side_passes_over_every_port():
+    rows, misses = check_views.compare_arcs({("scan_en", "setup", "rise"): None},
+                                            {("scan_en", "setup", "rise"): None}, unconstrained_ok=True)
+    assert misses == [] and rows == [("scan_en setup rise", None, None, None)]
