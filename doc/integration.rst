@@ -323,12 +323,20 @@ revision A's.
      - 0.33 ps
      - 0.38 ps
 
-The figures are from the views of commit 8a8c266. Revision A's SS model gives the setup of
-``dsp_valid`` 4.1 to 4.2 ps shorter than OpenSTA does, so that check fails and stands as an open
-item. The path runs through two full adders (FAx1), whose arc from the internal carry output to
-the sum output OpenSTA reads with a warning (1212, a timing group from an output port) and the
-model's writer times differently. The top should allow 5 ps more setup on ``dsp_valid`` when it
-times revision A from its SS view.
+The figures are from the views of commit 8a8c266, the same layouts as release 1.0. Revision A's
+SS model gives the setup of ``dsp_valid`` 4.1 to 4.2 ps shorter than OpenSTA does, so that check
+fails and stands as an open item. The path runs through two full adders (FAx1), and the router's
+timer, which writes the model, leaves out their arc from the inverted carry output to the sum
+output (CON to SN), which OpenSTA times (it reads the arc with warning 1212, a timing group from
+an output port). With those arcs disabled, OpenSTA gives the model's figure exactly. The
+comparison over every port (``make handoff-check-all``) found one more such port, ``trf_rd_ready``
+of revision A (3.57 ps at SS, 2.12 ps at TT), which the sampled check now includes. Revision B's
+views are optimistic by no more than 2 ps at any port and corner.
+
+The top should allow 5 ps more setup on ``dsp_valid`` and ``trf_rd_ready`` when it times
+revision A from its SS or TT view. Both revisions' views are also 9 to 14 ps pessimistic on
+``ptw_rsp_fault`` (the router's timer takes the slowest of an AO32x1's state-dependent arcs),
+which costs the top margin there and hides no miss.
 
 Revision B
 ----------

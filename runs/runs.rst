@@ -125,3 +125,12 @@ that changed the design or the flow are beside this table.
      - 0
      - 15,001 (sign-off)
      - Revision B, first route
+   * - release 1.0, both revisions with ``--release`` from a clean checkout, SIGNOFF PASS
+     - b349ed3
+     - GDS, sign-off
+     - +26.7 (A), +41.1 (B) (sign-off)
+     - +5.4 (A), +7.8 (B) (sign-off)
+     - 0
+     - 0
+     - 14,990 (A), 15,001 (B) (sign-off)
+     - Release 1.0
