@@ -72,3 +72,8 @@ signoff: layout check-floorplan check-flow checks $(if $(filter a,$(REVISION)),,
 ifeq ($(REVISION),a)
 	$(MAKE) REVISION=b BUILD=build/tma_b signoff
 endif
+
+# power by class from the last whole sign-off run of the revision, which writes to build/signoff/NAME
+.PHONY: power-classes
+power-classes:
+	$(PYTHON) scripts/power_classes.py build/signoff/$(SIGNOFF_NAME) --netlist $(BUILD)/6_final.v
