@@ -88,7 +88,7 @@ report_clock_spread 3_cts_tree
 
 # setup, then hold in both modes at both corners
 repair_timing -setup -setup_margin $cts_setup_margin {*}$setup_repair_args
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 check_placement
 

@@ -57,11 +57,36 @@ if {[info exists netlist_scan_inserted] && $netlist_scan_inserted} {
     }
   }
 
+  # within a half strip the chain takes the flip-flops of one clock net after another, because a
+  # hop between two clock nets always joins two leaves of the tree, and a hop between two leaves
+  # needed a hold buffer in shift mode about half the time
+  proc net_runs {flops direction} {
+    set groups [dict create]
+    foreach flop $flops {
+      dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+    }
+    set runs {}
+    dict for {net members} $groups {
+      set sum 0
+      foreach flop $members {
+        incr sum [lindex $flop 2]
+      }
+      lappend runs [list [expr {$sum / [llength $members]}] $members]
+    }
+    set order {}
+    set up [expr {$direction eq "north"}]
+    foreach run [lsort -integer -index 0 {*}[expr {$up ? {} : {-decreasing}}] $runs] {
+      lappend order {*}[lsort -integer -index 2 {*}[expr {$up ? {} : {-decreasing}}] [lindex $run 1]]
+      set up [expr {!$up}]
+    }
+    return $order
+  }
+
   for {set chain 0} {$chain < $chains} {incr chain} {
     set strip [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
     set half [expr {[llength $strip] / 2}]
-    set order [concat [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+    set order [concat [net_runs [lrange $strip 0 [expr {$half - 1}]] north] \
+      [net_runs [lrange $strip $half end] south]]
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set previous [$scan_in getNet]

@@ -9,7 +9,7 @@ from pathlib import Path
 PORT_SKEW_PS = 30.0
 # sign-off has read up to this much less slack than the flow's own extraction
 SETUP_GAP_PS = 8.0
-HOLD_GAP_PS = 7.3
+HOLD_GAP_PS = 12.1
 SLVT_SHARE_PCT = 28.0
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
@@ -47,7 +47,8 @@ def measure(report, route_log):
     # router
     figures["flow_router_violations"] = int(find_all(r"^router violations: (\d+)", route_log, "router violations")[-1])
 
-    # threshold mix and port register skew
+    # placed cells without taps and fill, and the threshold mix
+    figures["flow_cells"] = int(find_all(r"^6_final: \d+ instances, (\d+) cells", report, "cell count")[-1])
     figures["flow_slvt_pct"] = float(find_all(r"SLVT (\S+)%", report, "SLVT share")[-1])
     skews = find_all(r"port registers worst ([+-]?\S+) ", report, "port register skew")
     figures["flow_port_skew_ps"] = max(abs(float(value)) for value in skews)
@@ -65,8 +66,10 @@ def measure(report, route_log):
     return figures
 
 
-def judge(figures):
+def judge(figures, max_cells=None):
     misses = []
+    if max_cells is not None and figures["flow_cells"] > max_cells:
+        misses.append("flow_cells")
     if figures["flow_setup_slack"] < SETUP_GAP_PS:
         misses.append("flow_setup_slack")
     if figures["flow_hold_slack"] < HOLD_GAP_PS:
@@ -88,6 +91,7 @@ def main():
     parser.add_argument("--report", required=True, type=Path)
     parser.add_argument("--route-log", required=True, type=Path)
     parser.add_argument("--pending", required=True, type=Path)
+    parser.add_argument("--max-cells", type=int, help="most placed cells without taps and fill")
     args = parser.parse_args()
 
     try:
@@ -97,7 +101,7 @@ def main():
         return 2
 
     pending = read_pending(args.pending)
-    misses = judge(figures)
+    misses = judge(figures, args.max_cells)
     failed = False
     for name, value in figures.items():
         if name in misses:

@@ -31,7 +31,8 @@ def edge_lines(worst, missing):
     return lines
 
 
-def run(tmp_path, setup="14.8", hold="9.98", unrouted="0", pending="", edge_worst="+8.0", missing_edge=None):
+def run(tmp_path, setup="14.8", hold="12.6", unrouted="0", pending="", edge_worst="+8.0", missing_edge=None,
+        extra=()):
     report = tmp_path / "report.log"
     report.write_text(REPORT.format(setup=setup, hold=hold, unrouted=unrouted, edges=edge_lines(edge_worst, missing_edge)))
     route = tmp_path / "route.log"
@@ -39,7 +40,7 @@ def run(tmp_path, setup="14.8", hold="9.98", unrouted="0", pending="", edge_wors
     pending_file = tmp_path / "pending"
     pending_file.write_text(pending)
     command = [sys.executable, str(SCRIPT), "--report", str(report), "--route-log", str(route),
-               "--pending", str(pending_file)]
+               "--pending", str(pending_file), *extra]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -57,9 +58,9 @@ def test_slack_within_signoff_gap_fails(tmp_path):
     result = run(tmp_path, setup="7.9")
     assert result.returncode == 1
     assert "flow_setup_slack 7.9 FAIL" in result.stdout
-    result = run(tmp_path, hold="7.0")
+    result = run(tmp_path, hold="12.0")
     assert result.returncode == 1
-    assert "flow_hold_slack 7.0 FAIL" in result.stdout
+    assert "flow_hold_slack 12.0 FAIL" in result.stdout
 
 
 def test_listed_miss_is_open(tmp_path):
@@ -97,3 +98,11 @@ def test_missing_line_cannot_pass(tmp_path):
     command = [sys.executable, str(SCRIPT), "--report", str(report), "--route-log", str(route),
                "--pending", str(tmp_path / "none")]
     assert subprocess.run(command, capture_output=True, text=True).returncode == 2
+
+
+def test_cell_limit(tmp_path):
+    assert run(tmp_path, extra=("--max-cells", "102741")).returncode == 0
+    result = run(tmp_path, extra=("--max-cells", "96150"))
+    assert result.returncode == 1
+    assert "flow_cells 102741 FAIL" in result.stdout
+    assert run(tmp_path, pending="flow_cells 102741 over 96150\n", extra=("--max-cells", "96150")).returncode == 0

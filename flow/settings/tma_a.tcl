@@ -46,11 +46,12 @@ set clock_macro_buffer BUFx16f_ASAP7_75t_L
 set trunk_width {M5 0.120 M6 0.160}
 set trunk_spacing {M5 0.072 M6 0.072}
 set cts_setup_margin 15
-set hold_margin 10
+# above the largest gap between this flow's hold slack and sign-off's, 12.07 ps at release 1.0
+set hold_margin 12.5
 
 # routing
 set global_route_adjustment 0.25
 set route_setup_margin 15
 set slew_margin 10
 set routed_setup_margin 10
-set routed_hold_margin 10
+set routed_hold_margin 12.5
