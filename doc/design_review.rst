@@ -3,7 +3,8 @@ Design Review
 
 The architecture was reviewed against the requirements before design work began, again when
 the command scoreboard, fault order and slot count were changed, and once more after the first full
-pass of revision A to GDS (rows P1 to P4). Each row gives a failing case that
+pass of revision A to GDS (rows P1 to P4). The clock gating plan of release 1.1 was reviewed with the
+specification and the plan alone (rows G1 to G15). Each row gives a failing case that
 was shown on the plan, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument, model runs by their make target, and
 flow runs by their stage.
@@ -182,3 +183,98 @@ flow runs by their stage.
      - Minor
      - Every figure in the README's table names its run and commit, and the estimates are marked.
      - README
+   * - G1
+     - The gating comes after RTL freeze, and the plan did not say whether it is an ECO of the frozen
+       design or which revision carries it.
+     - Serious
+     - It is a new release of both revisions, not an ECO: revision A is synthesized from the gated RTL and
+       revision B keeps revision A's scan-inserted netlist, so the frozen check of revision B is
+       unchanged. Release 1.0 stays buildable from its commit (README).
+     - run record "Release 1.1"
+   * - G2
+     - The dispatch input registers, the tile read stages and the tile read data were written in every
+       cycle at release 1.0; gated, they hold other values while their valid bit is clear, which no
+       register-by-register proof covers.
+     - Serious
+     - These three groups stay on the free clock. A port-level proof of the gated RTL against release 1.0
+       ended undecided, so it is not counted.
+     - specification, "Scan and clock gating"
+   * - G3
+     - Stale stage and read data could reach the store aligner during reset and spread into the queue and
+       the staging macros.
+     - Serious
+     - Removed with G2: the stages and the read data are loaded in every cycle as at release 1.0.
+     - ``reset``, ``workload``
+   * - G4
+     - The enables were asserted to equal the release's write conditions (a page-split piece, a flushed
+       configuration read of the stride, a kill) without a check.
+     - Serious
+     - Each enable is the release's write condition, and the data input keeps its source. The gated netlist
+       is proved equal to the gated RTL; the proof against release 1.0 ended undecided and stays
+       open.
+     - ``split``, ``config``, ``faults``, ``tlb``; equivalence target
+   * - G5
+     - Port registers (the walk request and response, the tile read request) moved behind gates,
+       whose delay scales unlike the tree's from SS to FF, so a port edge could leave the 30 ps band.
+     - Serious
+     - The port register skew is reported per edge, mode and corner on the gated layout and held to 30 ps.
+     - ``make check-flow``; sign-off clocks
+   * - G6
+     - Enables from late logic or ports (``accept``, ``ptw_rsp_valid``, ``queue_pop``, the lookup compare)
+       must meet the gate's setup, earlier than a mux select.
+     - Moderate
+     - The gates' enable pins are timed in sign-off in both modes; ``accept`` no longer drives a gate (G2).
+     - sign-off slack
+   * - G7
+     - Registers written once per row are enabled in most cycles of the workload, so the saving might be
+       small against the gates' cost.
+     - Moderate
+     - The power is measured by class on the sign-off power table of the gated layout.
+     - ``make power-classes``; run record "Release 1.1"
+   * - G8
+     - Gated registers and enables without reset stay unknown after reset, and an unknown enable makes a
+       gated clock unknown.
+     - Moderate
+     - None of the gated registers has a reset, as at release 1.0, and no control output is unknown after
+       reset in the four-state simulation of RTL and netlist.
+     - ``make x-check``
+   * - G9
+     - Capture through the gates is neither timed nor simulated, and chains that mix gated and free
+       neighbours add shift hold skew.
+     - Moderate
+     - Shift is simulated through every chain and timed with hold at FF; chains now run one clock net after
+       another. Capture through a gate is not simulated and stays open.
+     - ``make scan-check``; sign-off slack, shift mode
+   * - G10
+     - Stuck-at faults on enables show only in capture, and no ATPG is run.
+     - Moderate
+     - Not run; listed as open. Mutants of the gated RTL are drawn and judged by the sign-off.
+     - sign-off mutants
+   * - G11
+     - Small gated branches need delay to match large ones, and skew between gated and free branches adds
+       hold buffers.
+     - Moderate
+     - Gates serve whole entries (40 to 675 flip-flops). Hold buffers are counted by endpoint class before
+       and after.
+     - run record "Power and area recovery"
+   * - G12
+     - A clock path through any cell other than a buffer, an inverter or the kit's gate could glitch.
+     - Minor
+     - The power script traces the clock network from ``clk`` through buffers, inverters and gates only,
+       and its power equals the sign-off's clock power.
+     - ``make power-classes``
+   * - G13
+     - A behavioural gate model could race the registers it clocks.
+     - Minor
+     - The wrapper instantiates the kit's gate, and the bench passes on RTL and on the netlist.
+     - sign-off bench and gatesim
+   * - G14
+     - The equivalence checker must treat the kit's gate as a clock gate.
+     - Minor
+     - The gated netlist is proved equal to the RTL.
+     - equivalence target
+   * - G15
+     - Chain lengths and enable names were not restated for the gated netlist.
+     - Minor
+     - The table names each enable; the chains keep 1,457 or 1,458 flip-flops.
+     - specification, "Scan and clock gating"

@@ -591,6 +591,24 @@ balanced to the port registers on every edge, whose arrivals lie within 30 ps of
 every corner, and the macro clock pins hang on the register tree. Clock trunks are routed on M5 and
 M6 with double width and spacing.
 
+The tree is sized from its loads. The 23,324 flip-flop clock pins present 0.46 fF each, and the 48
+SRAM clock pins hang on 32 macro buffers. At SS a BUFx8 reaches the 60 ps slew aim at 35 fF, a
+BUFx12 at 50 fF and a BUFx16f at 65 fF. A leaf of 40 flip-flops with 30 um of wire at 0.17 fF/um
+loads its buffer with 24 fF, so a BUFx8 drives it with room for routing, and the register tree needs
+about 600 such leaves. With four to five loads per trunk buffer, four levels of BUFx12 and BUFx16f
+join them to a BUFx16f root at the middle of the south edge, whose farthest register lies about
+310 um of wire away. The tree builder gets these cells (BUFx4 to BUFx16f), the root, the slew aim
+and a skew limit of 20 ps, and chooses each cell's size from them. Trees built with every leaf
+fixed at a BUFx8 of at most 40 flip-flops came out deeper, with up to 90 ps more insertion delay,
+more buffers and less setup slack, so the builder's own choice stands (run record "Power and area
+recovery").
+
+Hold is repaired in the layout to 12.5 ps above the limit, at the slow and fast corners of both
+modes, and only at the ends that miss that margin. The margin lies above the largest gap that was
+measured between the layout's timer and sign-off at any end of release 1.0's revision B, 12.07 ps
+at a data input of the drain; at the ends within 30 ps of the limit the gap was at most 10.6 ps.
+At the output ports the layout's timer read 11 to 31 ps less hold slack than sign-off.
+
 Power
 -----
 
@@ -658,12 +676,127 @@ Scan and clock gating
 
 Every flip-flop is a scan flip-flop, and the design is full scan with clock gating. Sixteen chains
 of near-equal length are stitched by location after the first global placement, from ``scan_in``
-to ``scan_out`` on the south edge. With the 24,248 registers of the first synthesis at 8 slots, a
+to ``scan_out`` on the south edge. Each chain runs north through the west half of its strip and
+back south through the east half. Within each half it takes the flip-flops of one clock net after
+another (the root and each gate's output), each by location, because a hop between two clock nets
+always crosses between leaves of the tree. At release 1.0, whose chains ran by location alone, 23%
+of the hops joined two clock nets, and a hop between two leaves needed a hold buffer in shift mode
+in 4,147 of 8,960 cases, against 50 of 14,348 within one leaf. With the 24,248 registers of the first synthesis at 8 slots, a
 chain holds about 1,516, which is 15.2 us of shift at 100 MHz. The chain lengths are given in the run record "Revision A, first sign-off". ``scan_en`` gets a buffer tree.
 
 Clock gates are ``tma_clock_gate`` wrappers of the kit's integrated clock gate, with the test
-enable on ``scan_en``. The internal reset forces every gate enable on, so registers behind a gate
-take their reset values. SLVT cells are at most 28% of the cells.
+enable on ``scan_en``, so that shift clocks every flip-flop. The gates of the drain, the aligners and
+the slot queue have the internal reset in their enable, so registers behind them take their reset
+values. SLVT cells are at most 28% of the cells.
+
+The registers in the table below hold their value in most cycles and are gated after release 1.0.
+At release 1.0 the flip-flop clock pins drew 22.6 mW at SS on the workload run, and three quarters
+of the 23,324 flip-flops were clocked in every cycle at about 1.15 uW each, although most of them
+are written once per command or per row. There is one gate for each write enable (a queue, context
+or lookahead entry, or a walk), and none for a single field. The enable is exactly the
+condition under which the register was written at release 1.0, and the data input keeps the
+release's choice of source, so a register that held its value at release 1.0 has the same value in
+every cycle. None of these registers has a reset value, so no reset term is added to their
+enables, and they keep their contents through reset as they did at release 1.0. In shift every one
+of them is clocked through the test enable.
+
+Registers that are loaded in every cycle stay on the free clock (the dispatch input registers, the
+four tile read stages and the tile read data). Gated, they would hold other values in the cycles in
+which their valid bit is clear, and no proof against release 1.0 settled that no logic reads them
+then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 27 9 9 18
+
+   * - Register
+     - Flip-flops
+     - Enable
+     - In reset
+     - In shift
+     - Reason
+   * - ``u_tile_read.queue[i]`` and ``queue_data[i]``, entries 0 to 4
+     - 5 x 675
+     - ``queue_push`` and ``queue_write`` = i, or ``queue_pop``
+     - holds
+     - clocked
+     - written once per row and per shift of the queue
+   * - ``u_tile_read.queue[5]`` and ``queue_data[5]``
+     - 675
+     - ``queue_push`` and ``queue_write`` = 5
+     - holds
+     - clocked
+     - written once per row
+   * - ``u_tile_read.held[0]``
+     - 163
+     - ``held_pop``, or ``held_push`` with ``held_count`` = 0
+     - holds
+     - clocked
+     - written once per row
+   * - ``u_tile_read.held[1]``
+     - 163
+     - ``held_push`` with ``held_count`` = 2, or with ``held_count`` = 1 and no ``held_pop``
+     - holds
+     - clocked
+     - written only when the buffer fills
+   * - ``u_tile_read.request``, ``trf_rd_treg``, ``trf_rd_row``
+     - 170
+     - ``head_move``
+     - holds
+     - clocked
+     - written once per row
+   * - ``u_cmd.ctx_op``, ``ctx_base``, ``ctx_rows``, ``ctx_bytes``, ``ctx_treg``, ``ctx_start``, ``expected``, per context
+     - 8 x 85
+     - ``alloc_vec[c]``
+     - holds
+     - clocked
+     - written once per command
+   * - ``u_cmd.ctx_stride``, per context
+     - 8 x 48
+     - ``alloc_vec[c]``, or ``config_vec[c]`` for a read
+     - holds
+     - clocked
+     - written once per command, or by its configuration read
+   * - ``u_tla.entry_ctx`` to ``entry_cross``, ``entry_va`` among them, per entry
+     - 8 x 66
+     - ``accept`` and ``tail`` = i
+     - holds
+     - clocked
+     - written once per row
+   * - ``u_tla.piece_ppn``, per entry and piece
+     - 16 x 40
+     - the piece's lookup result, or a walk answer that it takes
+     - holds
+     - clocked
+     - written once or twice per row
+   * - ``u_tla.xl_ctx`` to ``xl_fault_cause``
+     - 161
+     - ``pop``
+     - holds
+     - clocked
+     - written once per row
+   * - ``u_tla.ptw_req_vpn``, ``ptw_req_asid``, ``ptw_req_store``, ``walk_vpn_before``, ``walk_replace``, ``walk_way``
+     - 92
+     - ``request_start``
+     - holds
+     - clocked
+     - written once per walk
+   * - ``u_tla.response_ppn``, ``response_perm``, ``response_fault``
+     - 45
+     - ``ptw_rsp_valid``
+     - holds
+     - clocked
+     - written once per walk
+
+The table adds 52 gates in front of 7,076 flip-flops of the RTL. Synthesis keeps 7,061 of them,
+because the ``treg`` field of ``held`` is constant and ``entry_last`` and ``xl_last`` are never
+read. A piece's PPN is written by its lookup when the entry is in the lookup stage (piece 1 only
+for a row that crosses a page), or by a walk answer that it waits for and may take, and never in
+the cycle in which its entry is allocated.
+
+The registers behind these gates are packed arrays, because each entry has its own clock. An
+unpacked array written under several clocks is read by Yosys as a memory with one write port per
+clock, which its memory mapping leaves unmapped.
 
 Verification
 ------------

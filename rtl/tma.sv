@@ -207,6 +207,7 @@ module tma #(
     .clk              (clk),
     .rst              (rst),
     .rst_early        (rst_q1),
+    .test_enable      (scan_en),
     .slot_count       (8'(SLOTS)),
     .dsp_valid        (dsp_valid),
     .dsp_ready        (dsp_ready),

@@ -2,6 +2,7 @@ module tma_cmd (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_early,
+  input  logic         test_enable,
   input  logic [7:0]   slot_count,
 
   input  logic         dsp_valid,
@@ -117,14 +118,14 @@ module tma_cmd (
   logic [7:0]  stale;
   logic [7:0]  complete;
   logic [7:0]  older [8];
-  logic [1:0]  ctx_op [8];
-  logic [47:0] ctx_base [8];
-  logic [47:0] ctx_stride [8];
-  logic [4:0]  ctx_rows [8];
-  logic [6:0]  ctx_bytes [8];
-  logic [2:0]  ctx_treg [8];
-  logic [3:0]  ctx_start [8];
-  logic [15:0] expected [8];
+  logic [7:0][1:0]  ctx_op;
+  logic [7:0][47:0] ctx_base;
+  logic [7:0][47:0] ctx_stride;
+  logic [7:0][4:0]  ctx_rows;
+  logic [7:0][6:0]  ctx_bytes;
+  logic [7:0][2:0]  ctx_treg;
+  logic [7:0][3:0]  ctx_start;
+  logic [7:0][15:0] expected;
   logic [15:0] finished [8];
 
   logic [2:0]  alloc_ptr;
@@ -328,20 +329,39 @@ module tma_cmd (
   // context fields
   logic [47:0] config_read_data;
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 8; c++) begin
-      if (alloc_vec[c]) begin
-        ctx_op[c] <= in_op;
-        ctx_base[c] <= in_base;
-        ctx_stride[c] <= in_stride;
-        ctx_rows[c] <= in_rows;
-        ctx_bytes[c] <= in_bytes;
-        ctx_treg[c] <= in_treg;
-        ctx_start[c] <= in_start;
-        expected[c] <= in_expected;
-      end else if (config_vec[c] && !config_write) begin
-        ctx_stride[c] <= config_read_data;
-      end
+  for (genvar c = 0; c < 8; c++) begin : g_context
+    logic fields_clk;
+    logic stride_write;
+    logic stride_clk;
+
+    assign stride_write = alloc_vec[c] || (config_vec[c] && !config_write);
+
+    tma_clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (alloc_vec[c]),
+      .test_enable (test_enable),
+      .gated_clk   (fields_clk)
+    );
+
+    tma_clock_gate u_stride_gate (
+      .clk         (clk),
+      .enable      (stride_write),
+      .test_enable (test_enable),
+      .gated_clk   (stride_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      ctx_op[c] <= in_op;
+      ctx_base[c] <= in_base;
+      ctx_rows[c] <= in_rows;
+      ctx_bytes[c] <= in_bytes;
+      ctx_treg[c] <= in_treg;
+      ctx_start[c] <= in_start;
+      expected[c] <= in_expected;
+    end
+
+    always_ff @(posedge stride_clk) begin
+      ctx_stride[c] <= alloc_vec[c] ? in_stride : config_read_data;
     end
   end
 

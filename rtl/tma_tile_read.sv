@@ -73,10 +73,12 @@ module tma_tile_read (
   } row_t;
 
   row_t        incoming;
-  row_t        held [2];
+  row_t [1:0]  held;
   logic [1:0]  held_count;
   logic        held_push;
   logic        held_pop;
+  logic [1:0]  held_write;
+  logic [1:0]  held_clk;
 
   row_t        request;
   logic        request_valid;
@@ -84,6 +86,7 @@ module tma_tile_read (
   logic        request_advance;
   logic        head_needs_read;
   logic        head_move;
+  logic        request_clk;
 
   row_t        stage [4];
   logic [3:0]  stage_valid;
@@ -93,8 +96,8 @@ module tma_tile_read (
   logic [511:0] align_data;
   logic [6:0]  head_end;
 
-  row_t        queue [DEPTH];
-  logic [511:0] queue_data [DEPTH];
+  row_t [DEPTH-1:0] queue;
+  logic [DEPTH-1:0][511:0] queue_data;
   logic [2:0]  queue_count;
   logic [2:0]  occupied;
   logic        queue_push;
@@ -130,15 +133,24 @@ module tma_tile_read (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (held_pop) begin
-      held[0] <= held_count == 2'd2 ? held[1] : incoming;
-    end else if (held_push && held_count == 2'd0) begin
-      held[0] <= incoming;
-    end
-    if (held_push && (held_count == 2'd2 || (held_count == 2'd1 && !held_pop))) begin
-      held[1] <= incoming;
-    end
+  assign held_write[0] = held_pop || (held_push && held_count == 2'd0);
+  assign held_write[1] = held_push && (held_count == 2'd2 || (held_count == 2'd1 && !held_pop));
+
+  for (genvar i = 0; i < 2; i++) begin : g_held_gate
+    tma_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (held_write[i]),
+      .test_enable (test_enable),
+      .gated_clk   (held_clk[i])
+    );
+  end
+
+  always_ff @(posedge held_clk[0]) begin
+    held[0] <= held_pop && held_count == 2'd2 ? held[1] : incoming;
+  end
+
+  always_ff @(posedge held_clk[1]) begin
+    held[1] <= incoming;
   end
 
   // scoreboard check and read request
@@ -172,13 +184,18 @@ module tma_tile_read (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_move) begin
-      request <= held[0];
-      request.treg <= read_check_treg;
-      trf_rd_treg <= read_check_treg;
-      trf_rd_row <= held[0].index;
-    end
+  tma_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (head_move),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request <= held[0];
+    request.treg <= read_check_treg;
+    trf_rd_treg <= read_check_treg;
+    trf_rd_row <= held[0].index;
   end
 
   // fixed latency through the read and the aligner
@@ -230,14 +247,40 @@ module tma_tile_read (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (queue_push && queue_write == 3'(i)) begin
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    logic entry_load;
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_load = queue_push && queue_write == 3'(i);
+
+    if (i < DEPTH - 1) begin : g_shift
+      assign entry_write = entry_load || queue_pop;
+    end else begin : g_last
+      assign entry_write = entry_load;
+    end
+
+    tma_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    if (i < DEPTH - 1) begin : g_shift_data
+      always_ff @(posedge entry_clk) begin
+        if (entry_load) begin
+          queue[i] <= stage[3];
+          queue_data[i] <= align_data;
+        end else begin
+          queue[i] <= queue[i + 1];
+          queue_data[i] <= queue_data[i + 1];
+        end
+      end
+    end else begin : g_last_data
+      always_ff @(posedge entry_clk) begin
         queue[i] <= stage[3];
         queue_data[i] <= align_data;
-      end else if (queue_pop && i < DEPTH - 1) begin
-        queue[i] <= queue[(i + 1) % DEPTH];
-        queue_data[i] <= queue_data[(i + 1) % DEPTH];
       end
     end
   end

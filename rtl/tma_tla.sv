@@ -58,16 +58,16 @@ module tma_tla (
 
   // lookahead queue
   logic [7:0]  entry_valid;
-  logic [2:0]  entry_ctx [8];
-  logic [3:0]  entry_index [8];
-  logic        entry_store [8];
-  logic [47:0] entry_va [8];
-  logic [6:0]  entry_bytes [8];
-  logic        entry_last [8];
-  logic        entry_split [8];
-  logic        entry_cross [8];
+  logic [7:0][2:0]  entry_ctx;
+  logic [7:0][3:0]  entry_index;
+  logic [7:0]       entry_store;
+  logic [7:0][47:0] entry_va;
+  logic [7:0][6:0]  entry_bytes;
+  logic [7:0]       entry_last;
+  logic [7:0]       entry_split;
+  logic [7:0]       entry_cross;
   logic [2:0]  piece_state [8][2];
-  logic [39:0] piece_ppn [8][2];
+  logic [7:0][1:0][39:0] piece_ppn;
   logic [1:0]  piece_cause [8][2];
   logic        piece_replace [8][2];
   logic [1:0]  piece_replace_way [8][2];
@@ -120,6 +120,7 @@ module tma_tla (
   logic [39:0] response_ppn;
   logic [3:0]  response_perm;
   logic        response_fault;
+  logic        response_clk;
 
   logic        accept;
   logic        enter;
@@ -485,18 +486,31 @@ module tma_tla (
   end
 
   // queue row fields
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (accept & (tail == i[2:0])) begin
-        entry_ctx[i] <= row_ctx;
-        entry_index[i] <= row_index;
-        entry_store[i] <= row_store;
-        entry_va[i] <= row_va;
-        entry_bytes[i] <= row_bytes;
-        entry_last[i] <= row_last;
-        entry_split[i] <= row_split;
-        entry_cross[i] <= row_cross;
-      end
+  logic [7:0] entry_accept;
+  logic [7:0] entry_lookup;
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic entry_clk;
+
+    assign entry_accept[i] = accept & (tail == 3'(i));
+    assign entry_lookup[i] = lookup_valid & (lookup_entry == 3'(i));
+
+    tma_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_accept[i]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_ctx[i] <= row_ctx;
+      entry_index[i] <= row_index;
+      entry_store[i] <= row_store;
+      entry_va[i] <= row_va;
+      entry_bytes[i] <= row_bytes;
+      entry_last[i] <= row_last;
+      entry_split[i] <= row_split;
+      entry_cross[i] <= row_cross;
     end
   end
 
@@ -526,14 +540,12 @@ module tma_tla (
         end else if (lookup_valid & (lookup_entry == i[2:0])) begin
           if ((p == 0) | lookup_cross) begin
             piece_state[i][p] <= lookup_state[p];
-            piece_ppn[i][p] <= lookup_ppn[p];
             piece_cause[i][p] <= lookup_cause[p];
             piece_replace[i][p] <= lookup_replace[p];
             piece_replace_way[i][p] <= lookup_replace_way[p];
           end
         end else if (waiting & same_page & answer_live) begin
           if (compatible) begin
-            piece_ppn[i][p] <= response_ppn;
             if (response_fault) begin
               piece_state[i][p] <= FAULT;
               piece_cause[i][p] <= CAUSE_WALK;
@@ -550,6 +562,36 @@ module tma_tla (
         end else if ((piece_state[i][p] == NEED) & same_page & compatible & walk_pending) begin
           piece_state[i][p] <= WAIT;
         end
+      end
+    end
+  end
+
+  // piece ppn, from the lookup or from a walk answer that the piece takes
+  logic [1:0] piece_answer [8];
+  logic [1:0] piece_ppn_write [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        piece_answer[i][p] = ((piece_state[i][p] == NEED) | (piece_state[i][p] == WAIT)) & ((p == 0) ? match_vpn[i] : match_before[i]) & answer_live & (ptw_req_store | ~entry_store[i]);
+        piece_ppn_write[i][p] = ~entry_accept[i] & (entry_lookup[i] ? ((p == 0) | lookup_cross) : piece_answer[i][p]);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_piece
+    for (genvar p = 0; p < 2; p++) begin : g_ppn
+      logic ppn_clk;
+
+      tma_clock_gate u_ppn_gate (
+        .clk         (clk),
+        .enable      (piece_ppn_write[i][p]),
+        .test_enable (test_enable),
+        .gated_clk   (ppn_clk)
+      );
+
+      always_ff @(posedge ppn_clk) begin
+        piece_ppn[i][p] <= entry_lookup[i] ? lookup_ppn[p] : response_ppn;
       end
     end
   end
@@ -597,6 +639,7 @@ module tma_tla (
   // walk request
   logic [35:0] pick_walk_vpn;
   logic        request_start;
+  logic        request_clk;
 
   assign pick_walk_vpn = pick_vpn + {35'd0, pick_piece};
   assign request_start = pick_valid & ~kill;
@@ -621,15 +664,20 @@ module tma_tla (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_start) begin
-      ptw_req_vpn <= pick_walk_vpn;
-      ptw_req_asid <= asid;
-      ptw_req_store <= pick_store;
-      walk_vpn_before <= pick_piece ? pick_vpn : pick_vpn - 36'd1;
-      walk_replace <= pick_replace;
-      walk_way <= pick_replace ? pick_replace_way : tlb_next_way[pick_walk_vpn[0]][pick_walk_vpn[5:1]];
-    end
+  tma_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_start),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    ptw_req_vpn <= pick_walk_vpn;
+    ptw_req_asid <= asid;
+    ptw_req_store <= pick_store;
+    walk_vpn_before <= pick_piece ? pick_vpn : pick_vpn - 36'd1;
+    walk_replace <= pick_replace;
+    walk_way <= pick_replace ? pick_replace_way : tlb_next_way[pick_walk_vpn[0]][pick_walk_vpn[5:1]];
   end
 
   // walk response
@@ -641,11 +689,19 @@ module tma_tla (
       response_valid <= ptw_rsp_valid & walk_pending;
       answer_delay <= response_valid;
     end
-    if (ptw_rsp_valid) begin
-      response_ppn <= ptw_rsp_ppn;
-      response_perm <= ptw_rsp_perm;
-      response_fault <= ptw_rsp_fault;
-    end
+  end
+
+  tma_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (ptw_rsp_valid),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_ppn <= ptw_rsp_ppn;
+    response_perm <= ptw_rsp_perm;
+    response_fault <= ptw_rsp_fault;
   end
 
   // valid bits and replacement
@@ -693,21 +749,28 @@ module tma_tla (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      xl_ctx <= entry_ctx[head];
-      xl_index <= entry_index[head];
-      xl_store <= entry_store[head];
-      xl_va <= entry_va[head];
-      xl_bytes <= entry_bytes[head];
-      xl_last <= entry_last[head];
-      xl_split <= entry_split[head];
-      xl_line0 <= {piece_ppn[head][0], entry_va[head][11:6]};
-      xl_line1 <= {entry_cross[head] ? piece_ppn[head][1] : piece_ppn[head][0], entry_va[head][11:6] + 6'd1};
-      xl_fault <= head_fault[0] | head_fault[1];
-      xl_fault_piece <= ~head_fault[0];
-      xl_fault_cause <= head_fault[0] ? piece_cause[head][0] : piece_cause[head][1];
-    end
+  logic output_clk;
+
+  tma_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    xl_ctx <= entry_ctx[head];
+    xl_index <= entry_index[head];
+    xl_store <= entry_store[head];
+    xl_va <= entry_va[head];
+    xl_bytes <= entry_bytes[head];
+    xl_last <= entry_last[head];
+    xl_split <= entry_split[head];
+    xl_line0 <= {piece_ppn[head][0], entry_va[head][11:6]};
+    xl_line1 <= {entry_cross[head] ? piece_ppn[head][1] : piece_ppn[head][0], entry_va[head][11:6] + 6'd1};
+    xl_fault <= head_fault[0] | head_fault[1];
+    xl_fault_piece <= ~head_fault[0];
+    xl_fault_cause <= head_fault[0] ? piece_cause[head][0] : piece_cause[head][1];
   end
 
   assign busy = |(entry_valid & ~entry_complete) | pick_valid | walk_pending | answer_live;

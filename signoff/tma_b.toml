@@ -53,3 +53,9 @@ max = 0.95
 figure = "die_height_um"
 min = 251.531
 max = 251.533
+
+# power outside the macros at least 10% under release 1.0's 42.7 mW (273.67 mW in all, 230.96 mW of
+# it in the macros)
+[[goal]]
+figure = "power_mw"
+max = 269.4
