@@ -60,4 +60,6 @@ set global_route_adjustment 0.25
 set route_setup_margin 15
 set slew_margin 10
 set routed_setup_margin 10
-set routed_hold_margin 12.5
+# 1.5 ps more after routing, where the repair's own parasitics read up to 1.7 ps more hold slack
+# than the final extraction
+set routed_hold_margin 14
