@@ -5,8 +5,10 @@ TMA Specification
 tile load and store commands from dispatch, translates the address of every row, moves the rows
 between the L1 data cache and the tile register file at one 64-byte line per cycle, and reports
 faults precisely. It is implemented flat, as one hardened level, in ASAP7 at 1.2 GHz. Revision A is
-closed at 61% starting utilization. Revision B is the same scan-inserted netlist closed in an
-outline 5% narrower, after the L1 grew by a tag-ECC column along the block's east edge.
+closed in the outline set at 61% starting utilization at RTL freeze (125.766 x 251.532 um), which
+it keeps since the clock gating of release 1.1 made the netlist smaller. Revision B is the same
+scan-inserted netlist closed in an outline 5% narrower, after the L1 grew by a tag-ECC column
+along the block's east edge.
 
 What is seen at the ports and configuration registers, and the outcome wherever requests meet, is
 given in the TMA Interface. This document gives the design behind it.

@@ -1,8 +1,10 @@
-# revision A: 61% starting utilization in a die twice as tall as wide
+# revision A: a die twice as tall as wide, at 61% starting utilization at RTL freeze
 
 # floorplan; a die width of 0 is solved from the utilization, and a reference width of 0 is the
-# die width, which places the keep-out, the macros and the west, north and south pins
-set die_width 0.0
+# die width, which places the keep-out, the macros and the west, north and south pins. The outline
+# is the one solved at RTL freeze, since revision B's pins and keep-out are placed from it and the
+# clock gating of release 1.1 made the netlist smaller; the utilization is then a ceiling
+set die_width 125.766
 set utilization 0.61
 set aspect_ratio 2.0
 set core_margin 1.08
