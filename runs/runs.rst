@@ -134,3 +134,30 @@ that changed the design or the flow are beside this table.
      - 0
      - 14,990 (A), 15,001 (B) (sign-off)
      - Release 1.0
+   * - T8: gated draft, chains by clock net, hold repair only where missed, 12.5 ps margin
+     - 62678b5 and changes
+     - GDS, sign-off power (B)
+     - +34.1 (A), +14.7 (B) (flow)
+     - +12.6 (A), +12.6 (B) (flow)
+     - 0 (227 (A) and 110 (B) edges over the adjusted capacity)
+     - 0
+     - 94,628 (A), 93,267 (B) cells; B 265.67 mW
+     - Power and area recovery
+   * - T10: T8's flow with the RTL of release 1.0
+     - 62678b5 and changes
+     - GDS
+     - +6.5 (flow)
+     - +12.2 (flow)
+     - 0 (119 edges over the adjusted capacity)
+     - 0
+     - 97,978 cells
+     - Power and area recovery
+   * - both revisions with the committed gating and flow
+     - ee6643e
+     - GDS
+     - +20.1 (A), +11.3 (B) (flow)
+     - +14.1 (A), +14.1 (B) (flow)
+     - 0 (221 (A) and 126 (B) edges over the adjusted capacity)
+     - 0
+     - 96,289 (A), 94,302 (B) cells
+     - Power and area recovery
