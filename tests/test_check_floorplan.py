@@ -11,14 +11,19 @@ NORTH_PIN = "+ PLACED ( 20016 120000 ) S ;"
 SOUTH_PIN = "+ PLACED ( 20016 0 ) N ;"
 
 
-def run_check(def_file):
+def run_check(def_file, folder):
+    # revision A's settings with the die width solved from the utilization, as the tiny case is
+    settings = folder / "tma_a.tcl"
+    text = SETTINGS.read_text()
+    assert text.count("set die_width 125.766\n") == 1
+    settings.write_text(text.replace("set die_width 125.766\n", "set die_width 0.0\n"))
     command = [sys.executable, str(SCRIPT), "--def", str(def_file), "--floorplan-def", str(CASES / "tiny.def"),
-               "--settings", str(SETTINGS), "--lef", str(CASES / "tiny.lef")]
+               "--settings", str(settings), "--lef", str(CASES / "tiny.lef")]
     return subprocess.run(command, capture_output=True, text=True)
 
 
-def test_tiny_layout_passes():
-    result = run_check(CASES / "tiny.def")
+def test_tiny_layout_passes(tmp_path):
+    result = run_check(CASES / "tiny.def", tmp_path)
     assert result.returncode == 0, result.stdout
     assert "FAIL" not in result.stdout
 
@@ -28,13 +33,13 @@ def test_north_pin_on_the_south_edge_fails(tmp_path):
     assert text.count(NORTH_PIN) == 1
     moved = tmp_path / "moved_pin.def"
     moved.write_text(text.replace(NORTH_PIN, SOUTH_PIN))
-    result = run_check(moved)
+    result = run_check(moved, tmp_path)
     assert result.returncode == 1
     assert "FAIL pin sides" in result.stdout
     assert "dsp_valid on south, not north" in result.stdout
 
 
 def test_missing_layout_cannot_be_read(tmp_path):
-    result = run_check(tmp_path / "absent.def")
+    result = run_check(tmp_path / "absent.def", tmp_path)
     assert result.returncode == 2
     assert "cannot read" in result.stdout
