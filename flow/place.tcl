@@ -123,6 +123,24 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
+
+# scan_en is held constant in both modes from here on, so the later repairs see no slew on its tree
+# and sized its buffers down to hold cells, 490 ps slow at sign-off in revision B of 219420b; the
+# tree keeps the cells sized here
+set scan_tree {}
+set next [list [[$block findBTerm scan_en] getNet]]
+while {[llength $next]} {
+  set net [lindex $next end]
+  set next [lrange $next 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    lappend scan_tree $inst
+    lappend next [[$inst findITerm Y] getNet]
+  }
+}
+puts "scan enable tree: [llength $scan_tree] cells kept as sized"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup {*}$setup_repair_args
 detailed_placement
