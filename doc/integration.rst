@@ -142,14 +142,15 @@ from the bumps to the block's pins within the rest of its budget.
    * - Block's own drop, revision B
      - 2.28% on VDD (14.4 mV), 1.86% on VSS (11.7 mV)
    * - Power at SS on the workload (estimate)
-     - 273.5 mW, of which 231.0 mW in the macros
+     - 268.5 mW, of which 231.0 mW in the macros
    * - Current at SS (estimate)
-     - 434 mA on each rail
+     - 426 mA on each rail
 
 The power and current are estimates, because the SRAM macros' share comes from their typical
 view and their stated figures (1.5 mW for each 32x46 macro and 3 mW for each 64x64 macro). The
-drop and power of both revisions are those of their sign-off at 8a8c266 (run records "Revision A,
-closure" and "Revision B, first route"). Revision B draws 273.7 mW.
+drop figures are those of release 1.0 (run records "Revision A, closure" and "Revision B, first
+route"); revision A's release 1.1 run read the same worst drop, 2.28%. The power is revision A's
+in that run (run record "Release 1.1"); revision B draws 267.8 mW (record run at ee6643e).
 
 Clocks, scan and reset
 ----------------------
@@ -315,28 +316,28 @@ revision A's.
      - TT
      - FF
    * - Revision A
-     - 4.24 ps, optimistic (fails)
-     - 0.38 ps
-     - 0.38 ps
+     - 8.77 ps, optimistic (fails)
+     - 6.08 ps, optimistic (fails)
+     - 5.22 ps, optimistic (fails)
    * - Revision B
-     - 0.84 ps
-     - 0.33 ps
-     - 0.38 ps
+     - 12.55 ps, optimistic (fails)
+     - 7.41 ps, optimistic (fails)
+     - 6.68 ps, optimistic (fails)
 
-The figures are from the views of commit 8a8c266, the same layouts as release 1.0. Revision A's
-SS model gives the setup of ``dsp_valid`` 4.1 to 4.2 ps shorter than OpenSTA does, so that check
-fails and stands as an open item. The path runs through two full adders (FAx1), and the router's
-timer, which writes the model, leaves out their arc from the inverted carry output to the sum
-output (CON to SN), which OpenSTA times (it reads the arc with warning 1212, a timing group from
-an output port). With those arcs disabled, OpenSTA gives the model's figure exactly. The
-comparison over every port (``make handoff-check-all``) found one more such port, ``trf_rd_ready``
-of revision A (3.57 ps at SS, 2.12 ps at TT), which the sampled check now includes. Revision B's
-views are optimistic by no more than 2 ps at any port and corner.
+The figures are from the views built in the release checkout of 219420b (run record "Release
+1.1"). In both revisions the models give the setup of ``dsp_valid`` shorter than OpenSTA does, at
+every corner, so that check fails and stands as an open item; every other arc lies within 1.0 ps.
+The path runs through full adders (FAx1), and the router's timer, which writes the model, leaves
+out their arc from the inverted carry output to the sum output (CON to SN), which OpenSTA times
+(it reads the arc with warning 1212, a timing group from an output port). With those arcs disabled,
+OpenSTA gave release 1.0's model figure exactly. At release 1.0 only revision A's SS view missed,
+by 4.24 ps, and ``trf_rd_ready`` by 3.57 ps, which is now within 0.1 ps.
 
-The top should allow 5 ps more setup on ``dsp_valid`` and ``trf_rd_ready`` when it times
-revision A from its SS or TT view. Both revisions' views are also 9 to 14 ps pessimistic on
-``ptw_rsp_fault`` (the router's timer takes the slowest of an AO32x1's state-dependent arcs),
-which costs the top margin there and hides no miss.
+The top should allow 13 ps more setup on ``dsp_valid`` when it times either revision from its
+views. At release 1.0 both revisions' views were also 9 to 14 ps pessimistic on
+``ptw_rsp_fault`` over every port (the router's timer takes the slowest of an AO32x1's
+state-dependent arcs), which costs the top margin there and hides no miss; that comparison has
+not been run on release 1.1.
 
 Revision B
 ----------

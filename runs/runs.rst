@@ -161,3 +161,12 @@ that changed the design or the flow are beside this table.
      - 0
      - 96,289 (A), 94,302 (B) cells
      - Power and area recovery
+   * - release 1.1, first run, both revisions with ``--release`` from a clean checkout
+     - 219420b
+     - GDS, sign-off
+     - +36.1 (A) (sign-off); B failed electrical
+     - +8.2 (A) (sign-off)
+     - 0
+     - 0
+     - 14,584 (A) (sign-off)
+     - Release 1.1
