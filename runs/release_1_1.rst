@@ -12,7 +12,9 @@ From a clean checkout of 219420b beside the locked limits,
 ``make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--release`` began at 21:48 UTC. Revision A's
 sign-off passed with the release bars, the locked limits compared and all 20 recorded figures
 matched. Revision B's electrical check failed on 14 pins of the ``scan_en`` buffer tree, 345 to
-492 ps of slew against the 320 ps limit at SS (one pin at TT), in both modes.
+492 ps of slew against the 320 ps limit at SS (one pin at TT), in both modes; its other 29 checks
+passed, the frozen check, the goals (power 267.77 mW against 269.4 mW) and all 21 recorded figures
+among them. The run ended at 00:36 UTC and exited non-zero.
 
 Revision A, excerpt::
 
@@ -34,6 +36,10 @@ Revision B, excerpt::
             fail slew/func/TT: 1 pins over; worst load_slew27042/A 0.3208 ns (at most 0.32)
     PASS  slack        36 of 36 items passed, 440 s
     PASS  power        3 of 3 items passed, 827 s
+    PASS  clocks       10 of 10 items passed, 4258 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL tma_b (not signed off): 29 passed; failed: electrical
 
 The failing nets are two branches of the ``scan_en`` tree, each an HB1xp67 hold cell driving six
 buffers. The place stage builds that tree with ``scan_en`` free and sizes it by its loads. From
