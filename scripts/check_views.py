@@ -29,7 +29,7 @@ BOUNDARY_LOAD_FF = 5
 
 # The model's arcs are interpolated in its tables, and an output's own net is folded into its
 # arcs, which stays well under 1 ps at an index slew and the constraints' load. The model may be
-# optimistic by 2 ps at most, well under the 10 ps of hold margin that the block is routed with.
+# optimistic by 2 ps at most, well under the 14 ps of hold margin that the block is routed with.
 # The router's timer, which writes the model, takes the fastest of a cell's state-dependent arcs
 # for early delays and the slowest for late ones where OpenSTA does not, so the model can be
 # pessimistic: 5.6 ps for hold on one sampled path of revision B at SS, and 12 ps over every port,
