@@ -142,15 +142,13 @@ from the bumps to the block's pins within the rest of its budget.
    * - Block's own drop, revision B
      - 2.28% on VDD (14.4 mV), 1.86% on VSS (11.7 mV)
    * - Power at SS on the workload (estimate)
-     - 268.5 mW, of which 231.0 mW in the macros
+     - revision A 267.5 mW, revision B 267.6 mW, of which 231.0 mW in the macros
    * - Current at SS (estimate)
-     - 426 mA on each rail
+     - 425 mA on each rail (the larger power over 0.63 V)
 
 The power and current are estimates, because the SRAM macros' share comes from their typical
 view and their stated figures (1.5 mW for each 32x46 macro and 3 mW for each 64x64 macro). The
-drop figures are those of release 1.0 (run records "Revision A, closure" and "Revision B, first
-route"); revision A's release 1.1 run read the same worst drop, 2.28%. The power is revision A's
-in that run (run record "Release 1.1"); revision B draws 267.8 mW (record run at ee6643e).
+drop and power figures are those of the release 1.1 run at 47c73af (run record "Release 1.1").
 
 Clocks, scan and reset
 ----------------------
@@ -301,11 +299,11 @@ The timing abstracts are used as follows.
 table, with the routed DEF. It reads each Liberty file back in OpenSTA and times setup and hold of
 one input and clock to output of one output on each edge, against the routed netlist with that
 corner's SPEF under the block's own constraints, at a 20 ps slew and a 5 fF load. An arc may be
-optimistic by 2 ps at most, which is well under the 10 ps of hold margin that the block is routed with,
-and pessimistic by 1% of the period (8.33 ps) at most. The pessimism comes from the router's
+optimistic by 2 ps at most, which is well under the 14 ps of hold margin that the block is routed
+with, and pessimistic by 1% of the period (8.33 ps) at most. The pessimism comes from the router's
 timer, which writes the model and takes the fastest of a cell's state-dependent arcs for early
-delays, where OpenSTA does not. For revision B the check also compares its pin table with
-revision A's.
+delays, where OpenSTA does not. For revision B the check also compares its pin table with revision
+A's.
 
 .. list-table::
    :header-rows: 1
@@ -316,28 +314,31 @@ revision A's.
      - TT
      - FF
    * - Revision A
-     - 8.77 ps, optimistic (fails)
-     - 6.08 ps, optimistic (fails)
-     - 5.22 ps, optimistic (fails)
+     - 11.98 ps, optimistic (fails)
+     - 8.50 ps, optimistic (fails)
+     - 6.77 ps, optimistic (fails)
    * - Revision B
-     - 12.55 ps, optimistic (fails)
-     - 7.41 ps, optimistic (fails)
-     - 6.68 ps, optimistic (fails)
+     - 9.62 ps, optimistic (fails)
+     - 6.87 ps, optimistic (fails)
+     - 5.60 ps, optimistic (fails)
 
-The figures are from the views built in the release checkout of 219420b (run record "Release
+The figures are from the views built in the release checkout of 47c73af (run record "Release
 1.1"). In both revisions the models give the setup of ``dsp_valid`` shorter than OpenSTA does, at
-every corner, so that check fails and stands as an open item; every other arc lies within 1.0 ps.
+every corner, so that check fails and stands as an open item. Revision B's SS view is also
+10.24 ps pessimistic on the hold of ``trf_rd_ready``, over the bound of 8.33 ps; every other
+sampled arc lies within its bounds.
 The path runs through full adders (FAx1), and the router's timer, which writes the model, leaves
 out their arc from the inverted carry output to the sum output (CON to SN), which OpenSTA times
 (it reads the arc with warning 1212, a timing group from an output port). With those arcs disabled,
-OpenSTA gave release 1.0's model figure exactly. At release 1.0 only revision A's SS view missed,
-by 4.24 ps, and ``trf_rd_ready`` by 3.57 ps, which is now within 0.1 ps.
+OpenSTA gave release 1.0's model figure exactly; that was not repeated on release 1.1. At release
+1.0 only revision A's SS view missed, by 4.24 ps.
 
 The top should allow 13 ps more setup on ``dsp_valid`` when it times either revision from its
-views. At release 1.0 both revisions' views were also 9 to 14 ps pessimistic on
-``ptw_rsp_fault`` over every port (the router's timer takes the slowest of an AO32x1's
-state-dependent arcs), which costs the top margin there and hides no miss; that comparison has
-not been run on release 1.1.
+views. Over every port (``make handoff-check-all``, on layouts equal to release 1.1's), the only
+other arc beyond a bound is revision A's setup of ``trf_wr_ready`` at SS, 8.36 ps pessimistic.
+At release 1.0 both revisions' views were 9 to 14 ps pessimistic on ``ptw_rsp_fault`` (the
+router's timer takes the slowest of an AO32x1's state-dependent arcs); on release 1.1 that arc is
+within the bound. Pessimism costs the top margin there and hides no miss.
 
 Revision B
 ----------

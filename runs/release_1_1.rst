@@ -3,7 +3,9 @@ Release 1.1
 
 Release 1.1 gates the registers that hold their value most cycles, stitches the scan chains one
 clock net after another, and repairs hold only where the measured margin is missed (run record
-"Power and area recovery"). It is not yet declared: the first release run failed in revision B.
+"Power and area recovery"). The first release run failed in revision B; the second, from a clean
+checkout of 47c73af, gave SIGNOFF PASS for both revisions, and release 1.1 is declared on that
+commit.
 
 First release run, 219420b
 --------------------------
@@ -51,15 +53,72 @@ sized (703 cells in revision A, 680 in revision B). Rebuilt with that change, th
 revision A at 92,256 cells, +36.2 ps setup and +14.1 ps hold, and revision B at 93,317 cells,
 +17.0 ps and +14.1 ps, every flow check passing. ``signoff run --only electrical,slack`` on these
 layouts passed for both revisions (13 of 13 electrical items, 36 of 36 slack items): revision A
-+39.7 ps setup and +7.6 ps hold, revision B +16.0 ps and +5.7 ps. The whole release run of this
-flow is still to come.
++39.7 ps setup and +7.6 ps hold, revision B +16.0 ps and +5.7 ps.
+
+Records renewed, 47c73af
+------------------------
+
+On the rebuilt layouts of 72f1e66,
+``signoff run --only bench,size,placement,routing,power,slack,goals --record`` renewed the
+recorded figures of both revisions (47c73af). Revision A's standard-cell area had fallen by 2.2%,
+from 14,584 to 14,264 um2, beyond the record check's 2%, so a release run against the old figures
+would have failed that check.
+
+Second release run, 47c73af
+---------------------------
+
+From a clean checkout of 47c73af beside the locked limits (``build/`` a fresh link under
+``/var/cache``), ``make signoff SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release`` began at 01:23 UTC. The
+flow, the floorplan and flow checks, the equivalence checks, the scan shift, revision A's four-state
+reset simulation and revision B's pins against revision A's passed, and both layouts came out as in
+the working checkout (revision A 92,256 cells, revision B 93,317, the same slacks). Revision A's
+sign-off gave SIGNOFF PASS with the release bars at 02:40 UTC, revision B's at 03:30 UTC.
+
+Revision A, excerpt::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 320 s
+    PASS  slack        36 of 36 items passed, 332 s
+    PASS  power        3 of 3 items passed, 618 s
+    PASS  ir           2 of 2 items passed, 974 s
+    PASS  drc          3 of 3 items passed, 996 s
+    PASS  mutants      2 of 2 items passed, 1082 s
+    PASS  clocks       10 of 10 items passed, 4344 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: synth_cells=79499 die_area_um2=31634 core_area_um2=30804 cell_area_um2=14264
+             power_mw=267.46 setup_slack_ns=0.039687 hold_slack_ns=0.00763
+    SIGNOFF PASS tma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Revision B, excerpt::
+
+    PASS  electrical   13 of 13 items passed, 278 s
+    PASS  slack        36 of 36 items passed, 288 s
+    PASS  frozen       3 of 3 items passed, 306 s
+    PASS  power        3 of 3 items passed, 686 s
+    PASS  ir           2 of 2 items passed, 870 s
+    PASS  drc          3 of 3 items passed, 986 s
+    PASS  clocks       10 of 10 items passed, 2713 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: synth_cells=79483 die_area_um2=30045 core_area_um2=29229 cell_area_um2=14335
+             power_mw=267.61 setup_slack_ns=0.015991 hold_slack_ns=0.005685
+             width_share_of_revision_a=0.94976
+    SIGNOFF PASS tma_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision B's electrical check, which had failed in the first run, passed with no pin over a limit;
+its worst slew is 268.9 ps at SS, on a hold buffer, against 320 ps. Its goals read power 267.61 mW
+(at most 269.4), a die of 30,045 um2 and 0.94976 of revision A's width. The make ended with exit
+status 0.
+
+
 
 Before and after
 ----------------
 
-Release 1.0 figures are from its release run at b349ed3. Revision A's release 1.1 figures are from
-the release run above; revision B's from the record run of the same layout (``signoff run --only
-bench,size,placement,routing,power,slack,goals --record`` at ee6643e, whose flow equals 219420b's).
+Release 1.0 figures are from its release run at b349ed3, release 1.1 figures from the second
+release run at 47c73af; "flow" is the flow's own final report, and the hold buffer and
+input counts are taken from the routed netlist (cells named as hold buffers, and the flip-flop
+inputs that one of them drives).
 
 .. list-table::
    :header-rows: 1
@@ -71,19 +130,19 @@ bench,size,placement,routing,power,slack,goals --record`` at ee6643e, whose flow
      - B, 1.1
    * - Power at SS on the workload
      - 273.50 mW
-     - 268.52 mW
+     - 267.46 mW
      - 273.67 mW
-     - 267.77 mW
+     - 267.61 mW
    * - Power outside the macros
      - 42.54 mW
-     - 37.56 mW
+     - 36.50 mW
      - 42.71 mW
-     - 36.81 mW (-13.8%)
+     - 36.64 mW (-14.2%)
    * - Placed cells without taps and fill (flow)
      - 101,834
-     - 96,289
+     - 92,256
      - 101,150
-     - 94,302
+     - 93,317
    * - Synthesized cells
      - 83,514
      - 79,499
@@ -91,19 +150,19 @@ bench,size,placement,routing,power,slack,goals --record`` at ee6643e, whose flow
      - 79,483
    * - Hold buffers
      - 8,354
-     - 8,322
+     - 5,161
      - 9,403
-     - 7,277
+     - 6,309
    * - Scan inputs behind a hold buffer
      - 3,907
-     - 1,220
+     - 959
      - 4,119
-     - 1,097
+     - 1,145
    * - Data inputs behind a hold buffer
      - 1,508
-     - 4,357
+     - 1,911
      - 1,757
-     - 3,576
+     - 2,649
    * - Clock gates
      - 158
      - 210
@@ -111,21 +170,27 @@ bench,size,placement,routing,power,slack,goals --record`` at ee6643e, whose flow
      - 210
    * - Setup at SS, sign-off
      - +26.7 ps
-     - +36.1 ps
+     - +39.7 ps
      - +41.1 ps
-     - +14.6 ps
+     - +16.0 ps
    * - Hold at FF, sign-off
      - +5.4 ps
-     - +8.2 ps
+     - +7.6 ps
      - +7.8 ps
-     - +7.3 ps
+     - +5.7 ps
    * - Standard-cell area, sign-off
      - 14,990 um2
-     - 14,584 um2
+     - 14,264 um2
      - 15,001 um2
-     - 14,403 um2
+     - 14,335 um2
 
-Power by class (``make power-classes``), in mW:
+The first release run's layouts (219420b) had 8,322 hold buffers in revision A and 7,277 in
+revision B. With the ``scan_en`` tree kept as sized, revision A's flow inserted 5,161 hold buffers
+against 8,275 at 219420b: 3,110 against 4,295 at the clock tree stage, 1,616 against 3,165 at
+global route and 435 against 815 after routing (the layout logs' counts). Why a tree that stays
+sized leaves fewer hold misses was not traced.
+
+Power by class (``scripts/power_classes.py`` on each revision's sign-off run), in mW:
 
 .. list-table::
    :header-rows: 1
@@ -142,14 +207,14 @@ Power by class (``make power-classes``), in mW:
      - 230.96
    * - Flip-flops
      - 24.38
-     - 20.20
+     - 20.09
      - 24.90
-     - 20.49
+     - 20.48
    * - Clock tree
      - 10.98
-     - 9.57
+     - 8.89
      - 10.96
-     - 9.46
+     - 9.30
    * - Clock gates
      - 0.07
      - 0.11
@@ -157,30 +222,60 @@ Power by class (``make power-classes``), in mW:
      - 0.11
    * - Hold buffers
      - 0.68
-     - 0.70
+     - 0.65
      - 0.69
-     - 0.64
+     - 0.66
    * - Other logic
      - 6.42
-     - 6.98
+     - 6.77
      - 6.08
-     - 6.12
+     - 6.09
 
-Revision B's targets were met on the record run: power 267.77 mW against the goal of 269.4 mW, and
-94,302 placed cells against 96,150. Its electrical miss above stands until the next release run.
+Revision B's targets are met: power 267.61 mW against the goal of 269.4 mW (outside the macros
+14.2% lower than release 1.0, against a target of at least 10%), and 93,317 placed cells
+against 96,150 (7,833 fewer than release 1.0's 101,150).
 
 Hand-off views
 --------------
 
-``make handoff`` and ``make handoff-check`` ran for both revisions in the release checkout,
-revision B's while its sign-off ran. Every view check passed except the Liberty arcs of
-``dsp_valid``, whose setup the models give shorter than the block does at SS, TT and FF: revision
-A by 8.77, 6.08 and 5.22 ps, revision B by 12.55, 7.41 and 6.68 ps (bound 2 ps). The cause is that
-of release 1.0, the adders' carry-to-sum arcs (integration notes, "Views"). Every other sampled arc
-lies within 1.0 ps, ``trf_rd_ready`` among them.
+In the same checkout, ``make handoff`` and ``make handoff-check`` ran for revision A and then for
+revision B, while revision B's sign-off ran (02:50 to 03:05 UTC). Every check of the LEF, the pin
+table, revision B's pins against revision A's, the supply pins and the Liberty files' reading,
+headers and pins passed. The Liberty arcs failed at every corner in both revisions, on the setup of
+``dsp_valid``, which the models give shorter than the block does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc beyond its bound
+     - SS
+     - TT
+     - FF
+   * - A, ``dsp_valid`` setup (rise, fall), optimistic
+     - 11.98, 3.65 ps
+     - 8.50, 4.93 ps
+     - 6.77, 6.75 ps
+   * - B, ``dsp_valid`` setup (rise, fall), optimistic
+     - within 2 ps, 9.62 ps
+     - 2.24, 6.87 ps
+     - 2.67, 5.60 ps
+   * - B, ``trf_rd_ready`` hold (fall), pessimistic
+     - 10.24 ps
+     - within 8.33 ps
+     - within 8.33 ps
+
+The optimism is on the path whose cause was found at release 1.0, the adders' carry-to-sum arcs
+that the model writer leaves out (integration notes, "Views"); that cause was not traced again on
+these layouts. The pessimism, over the bound of 1% of the period, hides no miss. Both stay listed
+in ``signoff/pending``.
+
+Over every port (``handoff-check-all``), run in the working checkout on the same layouts (built
+from 47c73af's flow, 01:31 to 02:44 UTC), the only other arc beyond its bound is revision A's
+``trf_wr_ready`` setup (rise) at SS, 8.36 ps pessimistic against 8.33 ps. Release 1.0's pessimism
+on ``ptw_rsp_fault`` is now within the bound in both revisions.
 
 Not run
 -------
 
-The release run of the fixed flow, and with it release 1.1, are still to come. The proof of the
-gated RTL against release 1.0 at the ports ended undecided (design review G2, G4).
+The proof of the gated RTL against release 1.0 at the ports ended undecided (design review G2, G4).
+Capture through the new clock gates is not simulated, and no ATPG is run (G9, G10).

@@ -170,3 +170,12 @@ that changed the design or the flow are beside this table.
      - 0
      - 14,584 (A) (sign-off)
      - Release 1.1
+   * - release 1.1, both revisions with ``--release`` from a clean checkout, SIGNOFF PASS
+     - 47c73af
+     - GDS, sign-off
+     - +39.7 (A), +16.0 (B) (sign-off)
+     - +7.6 (A), +5.7 (B) (sign-off)
+     - 0 (149 (A) and 131 (B) entries in the congestion report)
+     - 0
+     - 14,264 (A), 14,335 (B) (sign-off); 92,256 (A), 93,317 (B) cells
+     - Release 1.1
