@@ -330,8 +330,9 @@ sampled arc lies within its bounds.
 The path runs through full adders (FAx1), and the router's timer, which writes the model, leaves
 out their arc from the inverted carry output to the sum output (CON to SN), which OpenSTA times
 (it reads the arc with warning 1212, a timing group from an output port). With those arcs disabled,
-OpenSTA gave release 1.0's model figure exactly; that was not repeated on release 1.1. At release
-1.0 only revision A's SS view missed, by 4.24 ps.
+OpenSTA gave release 1.0's model figure exactly, and on release 1.1 it gives every one of the twelve
+``dsp_valid`` setup figures above within 0.1 ps of the model. At release 1.0 only revision A's SS
+view missed, by 4.24 ps.
 
 The top should allow 13 ps more setup on ``dsp_valid`` when it times either revision from its
 views. Over every port (``make handoff-check-all``, on layouts equal to release 1.1's), the only

@@ -264,10 +264,11 @@ headers and pins passed. The Liberty arcs failed at every corner in both revisio
      - within 8.33 ps
      - within 8.33 ps
 
-The optimism is on the path whose cause was found at release 1.0, the adders' carry-to-sum arcs
-that the model writer leaves out (integration notes, "Views"); that cause was not traced again on
-these layouts. The pessimism, over the bound of 1% of the period, hides no miss. Both stay listed
-in ``signoff/pending``.
+The optimism has the cause found at release 1.0, the adders' carry-to-sum arcs that the model writer
+leaves out (integration notes, "Views"). The block side of the check, run again on these views with
+``set_disable_timing -from CON -to SN`` on the full and half adders, gave every ``dsp_valid`` setup
+figure of both revisions at SS, TT and FF within 0.1 ps of the model's. The pessimism, over the
+bound of 1% of the period, hides no miss. Both stay listed in ``signoff/pending``.
 
 Over every port (``handoff-check-all``), run in the working checkout on the same layouts (built
 from 47c73af's flow, 01:31 to 02:44 UTC), the only other arc beyond its bound is revision A's
