@@ -184,11 +184,19 @@ inputs that one of them drives).
      - 15,001 um2
      - 14,335 um2
 
-The first release run's layouts (219420b) had 8,322 hold buffers in revision A and 7,277 in
-revision B. With the ``scan_en`` tree kept as sized, revision A's flow inserted 5,161 hold buffers
-against 8,275 at 219420b: 3,110 against 4,295 at the clock tree stage, 1,616 against 3,165 at
-global route and 435 against 815 after routing (the layout logs' counts). Why a tree that stays
-sized leaves fewer hold misses was not traced.
+The first release run's layouts (219420b) had 8,322 hold buffers in revision A and 7,277 in revision
+B. With the ``scan_en`` tree kept as sized, revision A's flow inserted 5,161 hold buffers against
+8,275 at 219420b: 3,110 against 4,295 at the clock tree stage, 1,616 against 3,165 at global route
+and 435 against 815 after routing (the layout logs' counts). The drop goes with a different clock
+tree in revision A. The tree builder's log at 47c73af reads 1,013 clock buffers, 840 of them leaves,
+a depth of 7 to 8 levels and an insertion delay of 323 to 342 ps at the slow corner, and no copies
+of clock gates; at 219420b it read 1,800 buffers, 1,481 leaves, 7 to 10 levels, 347 to 368 ps and 16
+copies of gates. Revision B's tree is about the same in both runs (1,485 and 1,481 buffers, 16
+copies of gates each), and its hold buffers fell less, from 7,277 to 6,309. The two flows differ
+only in keeping the ``scan_en`` tree as sized from the place stage on; why the builder chose a
+smaller tree for revision A, and how much of the drop in hold buffers the smaller tree explains, was
+not traced, so revision A's figures here are a result of this layout and not a property of the flow
+change.
 
 Power by class (``scripts/power_classes.py`` on each revision's sign-off run), in mW:
 
