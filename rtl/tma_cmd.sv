@@ -176,11 +176,20 @@ module tma_cmd (
     end
   end
 
+  // The count is formed for both values of accept, which then only selects: dsp_valid reaches a
+  // multiplexer here and no adder, whose arcs from one output to another the timing views of the
+  // block cannot carry.
+  logic [3:0] occupied_if_accept;
+  logic [3:0] occupied_if_idle;
+
+  assign occupied_if_accept = occupied + {3'b0, !release_now};
+  assign occupied_if_idle = occupied - {3'b0, release_now};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       occupied <= '0;
     end else begin
-      occupied <= occupied + {3'b0, accept} - {3'b0, release_now};
+      occupied <= accept ? occupied_if_accept : occupied_if_idle;
     end
   end
 
