@@ -502,6 +502,38 @@ M1 to M4. The 576 wires of the store path (512 data and 64 byte masks) go round 
 M6. In revision B it stays where it is in the chip, so its distance from the unchanged west edge
 is kept.
 
+The monitor needs a way out of the square. It is assumed to need six wires to the core: four
+digital lines to the core's sensor controller (clock, command, result data and an over-temperature
+alarm) and a two-wire sense supply. On-die process and thermal monitors are usually read over a
+short serial link of this kind and take a quiet supply of their own, and the monitor itself is not
+specified here. Its wires leave by the west edge on M8. The west edge is the nearest, 41 um from the
+square against 79 um to the north edge and 154 um to the south edge, and the east edge moves in
+revision B. M8 runs west to east in the block's mesh and carries no pin. Both revisions reserve the
+following at the same place in the chip, as placement and routing blockages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Region
+     - Layers
+     - Box (um)
+   * - Keep-out
+     - Placement, M1 to M4
+     - (41.306, 154.496) to (59.306, 172.496)
+   * - Riser
+     - M5 to M7
+     - (41.306, 160.880) to (59.306, 163.880)
+   * - Corridor
+     - M8
+     - (0, 160.880) to (59.306, 163.880)
+
+The monitor's wires climb from M4 to M8 in the riser, inside the square. The corridor lies in the
+3.8 um gap between the M8 straps centred at y = 159.68 um and 165.08 um, 0.4 um clear of each, so the
+mesh loses nothing to it. Its 3 um hold the six wires at twice the minimum width with a shield beside
+each (M8 pitch 0.08 um). The power grid cuts its M5 to M7 straps back from the riser to their last
+crossings outside it, and the block's own signal wires on M5 to M7 go round the riser.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 10 16 34

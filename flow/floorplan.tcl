@@ -66,6 +66,17 @@ foreach name {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $name] {*}$keepout
 }
 
+# monitor exit: a riser band across the keep-out on M5 to M7, and a corridor on M8 from the
+# keep-out's east side to the west edge, in the gap that the mesh leaves between two M8 straps
+set band_ly [expr {$keepout_ly + $monitor_band_offset}]
+set riser [lmap um [list $keepout_lx $band_ly $keepout_ux [expr {$band_ly + $monitor_band_height}]] \
+  { expr {round($um * $dbu)} }]
+foreach name {M5 M6 M7} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $name] {*}$riser
+}
+set corridor [list 0 [lindex $riser 1] [lindex $riser 2] [lindex $riser 3]]
+odb::dbObstruction_create $block [[$db getTech] findLayer M8] {*}$corridor
+
 # rows stop at the keep-out, on whole sites, so that no rail or tap enters it
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -108,3 +108,29 @@ foreach name {VDD VSS} {
   }
 }
 puts "grid shapes removed beside the keep-out: $removed"
+
+# the grid must leave the monitor's riser and corridor empty
+set reserved [dict create M5 $riser M6 $riser M7 $riser M8 $corridor]
+set intruding 0
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {![dict exists $reserved $layer]} continue
+        lassign [dict get $reserved $layer] lx ly ux uy
+        if {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMax] > $ly && [$box yMin] < $uy} {
+          incr intruding
+        }
+      }
+    }
+  }
+}
+if {$intruding} {
+  error "$intruding grid shapes lie in the monitor's riser or corridor"
+}

@@ -91,7 +91,7 @@ def read_settings(path):
                 except ValueError:
                     pass
     needed = ["die_width", "utilization", "aspect_ratio", "reference_width", "east_strip",
-              "keepout_size", "keepout_x", "keepout_y"]
+              "keepout_size", "keepout_x", "keepout_y", "monitor_band_offset", "monitor_band_height"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise ReadError(f"{path}: no setting {', '.join(missing)}")
@@ -429,6 +429,16 @@ def keepout_box(settings, design):
     return tuple(round(value * dbu) for value in (low_x, low_y, low_x + size, low_y + size))
 
 
+def monitor_exit(settings, design):
+    """The riser on M5 to M7 across the keep-out, and the corridor on M8 to the west edge."""
+    keepout = keepout_box(settings, design)
+    low = keepout[1] + round(settings["monitor_band_offset"] * design.dbu)
+    high = low + round(settings["monitor_band_height"] * design.dbu)
+    riser = (keepout[0], low, keepout[2], high)
+    corridor = (design.die[0], low, keepout[2], high)
+    return {"M5": riser, "M6": riser, "M7": riser, "M8": corridor}
+
+
 def check_utilization(report, settings, floorplan, masters):
     dbu = floorplan.dbu
     used = 0.0
@@ -500,6 +510,30 @@ def check_keepout(report, settings, design, masters):
                  f"{len(signal)} signal and {len(special)} supply segments on M1-M4 inside it"
                  + (f", such as net {signal[0][0]}" if signal else "")
                  + ("" if design.wires else " (no signal routing in this DEF yet)"))
+
+    exit_boxes = monitor_exit(settings, design)
+    for layer, box in exit_boxes.items():
+        place = "riser" if layer != "M8" else "corridor"
+        text = "(%.3f %.3f) (%.3f %.3f)" % tuple(value / design.dbu for value in box)
+        found = [found for kind, found in design.blockages
+                 if kind == layer and all(abs(a - b) <= 1 for a, b in zip(found, box))]
+        report.check(f"monitor {place} {layer} blockage", bool(found), f"at {text}")
+
+    def in_exit(wires):
+        found = []
+        for wire in wires:
+            layer, x0, y0, x1, y1 = wire[-5:]
+            box = (min(x0, x1), min(y0, y1), max(x0, x1) + 1, max(y0, y1) + 1)
+            if layer in exit_boxes and overlaps(box, exit_boxes[layer]):
+                found.append(wire)
+        return found
+
+    signal = in_exit(design.wires)
+    special = in_exit(design.special_wires)
+    report.check("monitor exit routing", not signal and not special,
+                 f"{len(signal)} signal and {len(special)} supply segments in the riser on M5-M7 "
+                 "or the corridor on M8"
+                 + (f", such as net {signal[0][0]}" if signal else ""))
 
 
 def edge_of(box, die):
@@ -670,9 +704,15 @@ def check_chains(report, design, masters):
                 problems.append(f"chain {chain}: {name} has no single output net")
                 break
         lengths.append(length)
-    missing = flops - on_chain
+    # spare flip-flops stay off the chains, with their output open
+    spares = {name for name in flops - on_chain
+              if not any(len(design.nets.get(pin_net.get((name, pin)), [])) > 1
+                         for pin, direction in masters[design.components[name][0]].pins.items()
+                         if direction == "OUTPUT")}
+    missing = flops - on_chain - spares
     report.check("scan chains", not problems and not missing and not non_scan,
-                 f"{CHAINS} chains hold {len(on_chain)} of {len(flops)} flip-flops"
+                 f"{CHAINS} chains hold {len(on_chain)} of {len(flops)} flip-flops, "
+                 f"{len(spares)} spares with open outputs on none"
                  + "".join(f"; {text}" for text in problems[:4])
                  + (f"; off every chain: {len(missing)}, such as {sorted(missing)[0]}" if missing else "")
                  + (f"; without scan: {len(non_scan)}, such as {non_scan[0]}" if non_scan else ""))
@@ -700,9 +740,10 @@ def check_chains(report, design, masters):
                 if following[0] and following not in seen:
                     seen.add(following)
                     pending.append(following)
-    scan_flops = {name for name in flops if SCAN_FLOP.match(design.components[name][0])}
+    scan_flops = {name for name in flops - spares if SCAN_FLOP.match(design.components[name][0])}
     report.check("scan enable", scan_flops <= reached and not inverted,
-                 f"scan_en reaches {len(reached & scan_flops)} of {len(scan_flops)} scan enables"
+                 f"scan_en reaches {len(reached & scan_flops)} of {len(scan_flops)} scan enables "
+                 "off the spares"
                  + (f", {len(inverted)} inverted" if inverted else ""))
 
 

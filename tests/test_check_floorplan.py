@@ -43,3 +43,15 @@ def test_missing_layout_cannot_be_read(tmp_path):
     result = run_check(tmp_path / "absent.def", tmp_path)
     assert result.returncode == 2
     assert "cannot read" in result.stdout
+
+
+def test_supply_strap_in_the_monitor_corridor_fails(tmp_path):
+    text = (CASES / "tiny.def").read_text()
+    strap = "( 10000 1200 ) ( 10000 70000 )"
+    assert text.count(strap) == 1
+    crossing = tmp_path / "corridor_strap.def"
+    crossing.write_text(text.replace(strap, "( 10000 1200 ) ( 10000 118800 )"))
+    result = run_check(crossing, tmp_path)
+    assert result.returncode == 1
+    assert "FAIL monitor exit routing" in result.stdout
+    assert "0 signal and 1 supply segments" in result.stdout

@@ -19,6 +19,11 @@ set keepout_size 18.0
 set keepout_x 0.40
 set keepout_y 0.65
 
+# monitor exit: a band of 3 um from 6.384 um above the keep-out's south edge, which lies in the
+# 3.8 um gap between the M8 straps at y = 159.68 and 165.08 um, 0.4 um clear of each
+set monitor_band_offset 6.384
+set monitor_band_height 3.0
+
 # macros
 set macro_halo 1.08
 set macro_channel 4.32

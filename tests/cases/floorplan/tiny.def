@@ -215,17 +215,21 @@ PINS 38 ;
         + LAYER M4 ( -48 -12 ) ( 0 12 )
         + PLACED ( 60000 60000 ) N ;
 END PINS
-BLOCKAGES 5 ;
+BLOCKAGES 9 ;
+    - LAYER M8 RECT ( 0 75384 ) ( 33000 78384 ) ;
     - LAYER M1 RECT ( 15000 69000 ) ( 33000 87000 ) ;
     - LAYER M2 RECT ( 15000 69000 ) ( 33000 87000 ) ;
     - LAYER M3 RECT ( 15000 69000 ) ( 33000 87000 ) ;
     - LAYER M4 RECT ( 15000 69000 ) ( 33000 87000 ) ;
+    - LAYER M5 RECT ( 15000 75384 ) ( 33000 78384 ) ;
+    - LAYER M6 RECT ( 15000 75384 ) ( 33000 78384 ) ;
+    - LAYER M7 RECT ( 15000 75384 ) ( 33000 78384 ) ;
     - PLACEMENT RECT ( 15000 69000 ) ( 33000 87000 ) ;
 END BLOCKAGES
 SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1200 1200 ) ( 58800 1200 )
-      NEW M8 1600 + SHAPE STRIPE ( 10000 1200 ) ( 10000 118800 )
+      NEW M8 1600 + SHAPE STRIPE ( 10000 1200 ) ( 10000 70000 )
       NEW M9 1600 + SHAPE STRIPE ( 1200 60000 ) ( 58800 60000 ) ;
 END SPECIALNETS
 NETS 38 ;
