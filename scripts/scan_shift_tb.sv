@@ -25,14 +25,23 @@ module scan_shift_tb;
   int limit;
   int length [CHAINS];
   logic polarity [CHAINS];
+  int described_length [CHAINS];
+  int described_inverting [CHAINS];
   int errors = 0;
 
   // history of what was shifted in, newest last
   logic [CHAINS-1:0] shifted [$];
 
   initial begin
+    // the chains as the description gives them
     if (!$value$plusargs("flops=%d", flops)) begin
       $fatal(1, "scan shift: +flops=N is required");
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("length_%0d=%%d", chain), described_length[chain])
+          || !$value$plusargs($sformatf("inverting_%0d=%%d", chain), described_inverting[chain])) begin
+        $fatal(1, "scan shift: +length_%0d and +inverting_%0d are required", chain, chain);
+      end
     end
     limit = 2 * ((flops + CHAINS - 1) / CHAINS) + CHAINS;
     scan_en = 1'b1;
@@ -69,6 +78,20 @@ module scan_shift_tb;
     end
     if (errors != 0) begin
       $fatal(1, "scan shift: FAIL, %0d chains broken", errors);
+    end
+
+    // the flush must take exactly the described length, with the described inversion
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (length[chain] != described_length[chain]) begin
+        $error("scan shift: chain %0d flush took %0d shifts, the description gives %0d", chain, length[chain],
+               described_length[chain]);
+        errors++;
+      end
+      if (polarity[chain] != described_inverting[chain]) begin
+        $error("scan shift: chain %0d inverting %0d, the description gives %0d", chain, polarity[chain],
+               described_inverting[chain]);
+        errors++;
+      end
     end
 
     // one marker bit must take exactly that many cycles
@@ -136,10 +159,10 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         $display("scan shift: chain %0d length %0d inverting %0d", chain, length[chain], polarity[chain]);
       end
-      $display("scan shift: %0d flip-flops on chains, %0d in the netlist, lengths %0d to %0d", total,
+      $display("scan shift: %0d flip-flops on chains, %0d in the description, lengths %0d to %0d", total,
                flops, shortest, longest);
       if (total != flops) begin
-        $error("scan shift: the chains hold %0d flip-flops, the netlist %0d", total, flops);
+        $error("scan shift: the chains hold %0d flip-flops, the description %0d", total, flops);
         errors++;
       end
       if (longest - shortest > 1 + total / CHAINS / 100) begin
