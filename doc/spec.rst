@@ -832,6 +832,61 @@ The registers behind these gates are packed arrays, because each entry has its o
 unpacked array written under several clocks is read by Yosys as a memory with one write port per
 clock, which its memory mapping leaves unmapped.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a logic fix after tapeout can be made by changing metal and
+via masks only. They are placed in groups of nine on a grid of 20 um west to east by 25 um south to
+north, starting half a pitch inside the core's south-west corner. A group lies in one row, at most
+5 um from its grid point, and is made wherever its point lies clear of the macros' halos and the
+monitor keep-out. A cell in a grid cell that has a group lies at most about 16 um (half the grid's
+diagonal) from it, and one beside a macro about one pitch farther, so a patch needs only short new
+wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Kind
+     - Cell
+     - Use in a fix
+   * - Inverter
+     - INVx1
+     - Inverts a signal, or the select of the multiplexer.
+   * - Buffer
+     - BUFx2
+     - Rebuffers a net that a fix lengthens.
+   * - NAND and NOR
+     - NAND2xp5, NOR2xp67
+     - Adds or removes a term of either polarity.
+   * - AND-OR-invert and OR-AND-invert
+     - AOI22xp5, OAI22xp5
+     - Two two-input terms in one cell.
+   * - Multiplexer
+     - AO22x1
+     - A 2:1 multiplexer with the group's inverter on its select; the library has no mux cell.
+   * - Flip-flop
+     - SDFHx1
+     - A register of the kind in the scan chains, already on the clock tree.
+   * - Tie
+     - TIELOx1
+     - Holds every input of the group low.
+
+Every cell has the regular threshold, which the bulk of the logic has, so the SLVT share is
+unchanged and the spares' leakage is small. The inputs of each group, the flip-flop's data, scan
+input and scan enable among them, are tied low by the group's own tie cell, and every output is
+open. The flip-flop's clock is on the block's clock, so that a fix needs no clock wire and the
+clock tree is built and balanced with it as a sink; it is off the scan chains. The groups are
+fixed in place before global placement, and no stage removes, moves or resizes them.
+
+Revision A has 60 grid points, of which 15 lie in a macro's halo or the keep-out and one has no
+free row span within the search distance, so it has 44 groups and 396 spare cells, 43 um\ :sup:`2`
+in all (0.98 um\ :sup:`2` a group). They are part of revision A's scan-inserted netlist, from which
+revision B starts: revision B places the same 44 groups at the same grid points, which all lie
+inside its narrower core. The flow's report counts the spares apart from the other cells, and its
+check holds them fixed, with the same master, place, orientation and connections from placement
+to the end.
+
 Verification
 ------------
 

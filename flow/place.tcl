@@ -4,6 +4,9 @@ set dbu [$block getDbUnitsPerMicron]
 # signal routing up to M7; M8 and M9 carry power only, and M1 only the cells' own pins
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# spare cells, fixed before the placer and legalizer see the rows
+source $flow_dir/spares.tcl
+
 # global placement; the placer may weight nets by slack but changes no cell, so that the netlist
 # written after stitching is exactly the synthesized one with scan
 global_placement -density $place_density -timing_driven -routability_driven -keep_resize_below_overflow 0
@@ -16,7 +19,7 @@ if {[info exists netlist_scan_inserted] && $netlist_scan_inserted} {
   # north through the west half of its strip and back south through the east half
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       set box [$inst getBBox]
       lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
@@ -155,6 +158,7 @@ report_checks -path_delay max -group_path_count 10 -format end > $result_dir/2_p
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} > $result_dir/2_place_paths.rpt
 set cells 0
 set slvt 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
@@ -162,5 +166,9 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
 }
-puts [format "placed: %d instances, %d cells, SLVT %.1f%%" [llength [$block getInsts]] $cells [expr {100.0 * $slvt / $cells}]]
+puts [format "placed: %d instances, %d cells (%d spare), SLVT %.1f%%" [llength [$block getInsts]] $cells $spares \
+  [expr {100.0 * $slvt / $cells}]]

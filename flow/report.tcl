@@ -39,5 +39,17 @@ foreach net {VDD VSS} {
 }
 puts "check supply $supply_faults"
 
+# spare cells by kind, with those that left their place or lost their fixed status
+set kinds [dict create]
+set loose 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_\d+_(\w+)$} [$inst getName] -> kind]} continue
+  dict incr kinds $kind
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    incr loose
+  }
+}
+puts "spare cells: [tcl::mathop::+ 0 {*}[dict values $kinds]] ([join [lmap {kind count} $kinds { string cat $kind " " $count }] {, }]), $loose not fixed"
+
 # port registers by edge, and the sram clock pins against their registers
 source $flow_dir/clock_report.tcl

@@ -132,6 +132,7 @@ proc report_stage {stage} {
   set block [ord::get_db_block]
   set cells 0
   set slvt 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
@@ -139,8 +140,12 @@ proc report_stage {stage} {
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
     }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
   }
-  puts [format "%s: %d instances, %d cells, SLVT %.1f%%" $stage [llength [$block getInsts]] $cells [expr {100.0 * $slvt / $cells}]]
+  puts [format "%s: %d instances, %d cells (%d spare), SLVT %.1f%%" $stage [llength [$block getInsts]] $cells $spares \
+    [expr {100.0 * $slvt / $cells}]]
   report_design_area
   foreach scene {slow fast shift_slow shift_fast} {
     if {![llength [get_scenes $scene]]} continue

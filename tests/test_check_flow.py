@@ -4,7 +4,7 @@ from pathlib import Path
 
 SCRIPT = Path(__file__).resolve().parent.parent / "scripts" / "check_flow.py"
 
-REPORT = """6_final: 409610 instances, 102741 cells, SLVT 5.9%
+REPORT = """6_final: 409610 instances, 102741 cells (396 spare), SLVT 5.9%
 worst slack max {setup}
 worst slack min {hold}
 6_final clock slow: mean 303.6 ps, registers -11.1 to +17.5, 3191 port registers worst +11.7 (a)
@@ -17,6 +17,39 @@ check supply 0
 
 EDGE_LINE = ("6_final port skew {mode} {corner} {edge}: 1150 registers, mean 308.1 ps, worst {worst} ps from the edge mean, "
              "+11.7 ps from the mean of all\n")
+
+
+SPARES = [
+    ("spare_0_0_nand2", "NAND2xp5_ASAP7_75t_R", 9288, 13500, "N"),
+    ("spare_0_0_flop", "SDFHx1_ASAP7_75t_R", 11556, 13500, "N"),
+    ("spare_0_2_nand2", "NAND2xp5_ASAP7_75t_R", 9288, 63450, "FS"),
+]
+
+
+# each group's inputs on its tie net, and the flip-flop's clock on the clock net
+def spare_nets(spares):
+    nets = {"clk_leaf": ["( u_core.r_q CLK )"]}
+    for name, _, _, _, _ in spares:
+        group = name.rsplit("_", 1)[0]
+        low = nets.setdefault(f"{group}_low", [f"( {group}_tie L )"])
+        if name.endswith("_flop"):
+            low += [f"( {name} D )", f"( {name} SE )", f"( {name} SI )"]
+            nets["clk_leaf"].append(f"( {name} CLK )")
+        else:
+            low += [f"( {name} A )", f"( {name} B )"]
+    return [f"    - {net} {' '.join(pins)}" + (" + USE CLOCK ;" if net == "clk_leaf" else " + USE SIGNAL ;")
+            for net, pins in nets.items()]
+
+
+def write_def(path, spares, nets=None):
+    lines = ["VERSION 5.8 ;", "DESIGN tma ;", f"COMPONENTS {len(spares) + 1} ;",
+             "    - PHY_EDGE_ROW_0_Left_923 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 1080 1080 ) N ;"]
+    for name, master, x, y, orient in spares:
+        lines.append(f"    - {name} {master} + FIXED ( {x} {y} ) {orient} ;")
+    lines += ["END COMPONENTS"]
+    nets = spare_nets(spares) if nets is None else nets
+    lines += [f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN"]
+    path.write_text("\n".join(lines) + "\n")
 
 
 def edge_lines(worst, missing):
@@ -32,7 +65,9 @@ def edge_lines(worst, missing):
 
 
 def run(tmp_path, setup="14.8", hold="12.6", unrouted="0", pending="", edge_worst="+8.0", missing_edge=None,
-        extra=()):
+        extra=(), placed=SPARES, final=SPARES, final_nets=None):
+    write_def(tmp_path / "2_place.def", placed)
+    write_def(tmp_path / "6_final.def", final, final_nets)
     report = tmp_path / "report.log"
     report.write_text(REPORT.format(setup=setup, hold=hold, unrouted=unrouted, edges=edge_lines(edge_worst, missing_edge)))
     route = tmp_path / "route.log"
@@ -106,3 +141,59 @@ def test_cell_limit(tmp_path):
     assert result.returncode == 1
     assert "flow_cells 102741 FAIL" in result.stdout
     assert run(tmp_path, pending="flow_cells 102741 over 96150\n", extra=("--max-cells", "96150")).returncode == 0
+
+
+def test_spares_kept_pass(tmp_path):
+    result = run(tmp_path)
+    assert result.returncode == 0
+    assert "flow_spare_cells 3 pass" in result.stdout
+    assert "flow_spares_changed 0 pass" in result.stdout
+
+
+def test_moved_spare_fails(tmp_path):
+    moved = [SPARES[0], ("spare_0_0_flop", "SDFHx1_ASAP7_75t_R", 11610, 13500, "N"), SPARES[2]]
+    result = run(tmp_path, final=moved)
+    assert result.returncode == 1
+    assert "flow_spares_changed 1 FAIL" in result.stdout
+    assert "spare_0_0_flop SDFHx1_ASAP7_75t_R FIXED 11556 13500 N became" in result.stdout
+
+
+def test_resized_or_removed_spare_fails(tmp_path):
+    resized = [("spare_0_0_nand2", "NAND2x1_ASAP7_75t_R", 9288, 13500, "N"), SPARES[1]]
+    result = run(tmp_path, final=resized)
+    assert result.returncode == 1
+    assert "flow_spares_changed 2 FAIL" in result.stdout
+    assert "spare cell spare_0_2_nand2 removed" in result.stdout
+
+
+def test_layout_without_spares_fails(tmp_path):
+    result = run(tmp_path, placed=[], final=[])
+    assert result.returncode == 1
+    assert "flow_spare_cells 0 FAIL" in result.stdout
+
+
+def test_spare_ties_kept_pass(tmp_path):
+    assert "flow_spare_ties 0 pass" in run(tmp_path).stdout
+
+
+def test_spare_output_in_use_fails(tmp_path):
+    nets = spare_nets(SPARES) + ["    - fix_1 ( spare_0_0_nand2 Y ) ( u_core.r_q D ) + USE SIGNAL ;"]
+    result = run(tmp_path, final_nets=nets)
+    assert result.returncode == 1
+    assert "flow_spare_ties" in result.stdout and "FAIL" in result.stdout
+    assert "spare tie output spare_0_0_nand2 Y drives fix_1" in result.stdout
+
+
+def test_spare_input_taken_from_its_tie_fails(tmp_path):
+    nets = [net.replace(" ( spare_0_2_nand2 B )", "") for net in spare_nets(SPARES)]
+    nets.append("    - n_42 ( u_core.g7 Y ) ( spare_0_2_nand2 B ) ( u_core.r_q D ) + USE SIGNAL ;")
+    result = run(tmp_path, final_nets=nets)
+    assert result.returncode == 1
+    assert "spare tie spare_0_2_nand2 B on n_42" in result.stdout
+
+
+def test_foreign_pin_on_tie_net_fails(tmp_path):
+    nets = [net.replace("( spare_0_0_tie L )", "( spare_0_0_tie L ) ( u_core.g9 A )") for net in spare_nets(SPARES)]
+    result = run(tmp_path, final_nets=nets)
+    assert result.returncode == 1
+    assert "spare tie spare_0_0_low also holds u_core.g9 A" in result.stdout

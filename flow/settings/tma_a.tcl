@@ -44,6 +44,23 @@ set macro_stack_cuts 7
 set setup_repair_args {}
 set place_density 0.70
 
+# spare cells for metal-only fixes: one group at every grid point clear of the macros' halos and
+# the keep-out, in one row within the search distance of its point. The multiplexer is the AO22
+# with the group's inverter on its select, since the library has no mux cell.
+set spare_pitch {20.0 25.0}
+set spare_search 5.0
+set spare_group {
+  nand2 NAND2xp5_ASAP7_75t_R
+  nor2 NOR2xp67_ASAP7_75t_R
+  aoi22 AOI22xp5_ASAP7_75t_R
+  oai22 OAI22xp5_ASAP7_75t_R
+  tie TIELOx1_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R
+  inv INVx1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
+
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
