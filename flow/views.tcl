@@ -1,6 +1,8 @@
-# timing views of the routed block at one corner, VIEWS_CORNER (SS, TT or FF)
+# timing views of the routed block in one mode, VIEWS_MODE (func or shift), at one corner,
+# VIEWS_CORNER (SS, TT or FF)
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
 
@@ -25,25 +27,33 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 
 read_db $::env(VIEWS_INPUT)
 
-# parasitics, timed as written
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views_dir/tma_$corner.spef
+# parasitics, timed as written; the functional session writes the corner's file, which the shift
+# session reads
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views_dir/tma_$corner.spef
+}
 read_spef $views_dir/tma_$corner.spef
 
 # the port budgets of the constraints measure the built tree
 set clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
-puts [format "mean clock arrival at %s: %.1f ps" $corner [mean_clock_arrival clk]]
+set clock [get_name [lindex [all_clocks] 0]]
+puts [format "mean clock arrival of %s at %s: %.1f ps" $clock $corner [mean_clock_arrival $clock]]
 
-write_timing_model -library_name tma_$corner -cell_name tma $views_dir/tma_$corner.lib
+# The model takes two inputs of a gate that one net drives one at a time, as sign-off's timer does
+source [file join [file dirname [file normalize [info script]]] .. tools timing_model.tcl]
+set model_file $views_dir/tma_${mode}_$corner.lib
+write_timing_model -library_name tma_${mode}_$corner -cell_name tma $model_file
 
 # the header says which revision and corner the file is, and which figures are estimates
-set note "tma revision $::env(VIEWS_REVISION) at $corner, functional mode. The SRAM macros are timed\
+set mode_name [dict get {func functional shift {scan shift}} $mode]
+set note "tma revision $::env(VIEWS_REVISION) at $corner, $mode_name mode. The SRAM macros are timed\
  from their typical view at every corner, so figures that rest on them are estimates."
-set model [open $views_dir/tma_$corner.lib]
+set model [open $model_file]
 set text [read $model]
 close $model
-set model [open $views_dir/tma_$corner.lib w]
+set model [open $model_file w]
 puts -nonewline $model [string map [list {comment : "";} "comment : \"$note\";"] $text]
 close $model

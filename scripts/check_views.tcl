@@ -11,21 +11,23 @@ if {$side eq "lef"} {
   exit
 }
 
+set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
+set clock_name $::env(CHECK_CLOCK)
 set inputs $::env(CHECK_INPUTS)
 set outputs $::env(CHECK_OUTPUTS)
 set slew $::env(CHECK_SLEW)
 set load $::env(CHECK_LOAD)
 
-# Liberty of one corner in a wrapper, or the routed netlist with its SPEF at that corner
+# Liberty of one mode and corner in a wrapper, or the routed netlist with its SPEF at that corner
 if {$side eq "model"} {
-  read_liberty $views/tma_$corner.lib
-  foreach pin [get_lib_pins tma_$corner/tma/*] {
+  read_liberty $views/tma_${mode}_$corner.lib
+  foreach pin [get_lib_pins tma_${mode}_$corner/tma/*] {
     puts "pin [get_name $pin] [get_property $pin direction]"
   }
   read_verilog $::env(CHECK_WRAPPER)
   link_design tma_wrapper
-  create_clock -name clk -period 833 [get_ports clk]
+  create_clock -name $clock_name -period $::env(CHECK_PERIOD) [get_ports clk]
 
   # the latency to the block's registers comes from the model's clock tree arcs
   set_propagated_clock [all_clocks]
@@ -62,15 +64,15 @@ if {$side eq "model"} {
   set_propagated_clock [all_clocks]
 
   # a timing model leaves the clock uncertainty to the top
-  unset_clock_uncertainty [get_clocks clk]
+  unset_clock_uncertainty [get_clocks $clock_name]
 }
 
 # boundary of both sides, from the clock edge at the port
 set_input_transition $slew [all_inputs]
 set_load $load [all_outputs]
-set_input_delay 0 -clock clk [get_ports $inputs]
-set_output_delay 0 -clock clk [get_ports $outputs]
-set period [get_property [get_clocks clk] period]
+set_input_delay 0 -clock $clock_name [get_ports $inputs]
+set_output_delay 0 -clock $clock_name [get_ports $outputs]
+set period [get_property [get_clocks $clock_name] period]
 
 # setup and hold of inputs, latest and earliest clock to output, in ps from the clock at the port
 proc report_arc {port kind edge paths offset sign} {
