@@ -10,6 +10,7 @@ CHECK_DIR ?= $(BUILD)/checks
 EQUIVALENCE_THREADS ?= 2
 EQUIVALENCE_BUDGET ?= 3600
 SIMULATION_SEED ?= 1
+SCAN_CHAINS ?= $(BUILD)/handoff/tma_chains.csv
 
 .PHONY: equivalence equivalence-scan scan-check x-check
 
@@ -39,8 +40,11 @@ equivalence-scan: $(NETLIST) $(SCAN_NETLIST)
 	  --work $(CHECK_DIR)/equivalence_scan_$(notdir $(basename $(NETLIST))) \
 	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
 
-scan-check: $(NETLIST)
-	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --out $(CHECK_DIR)/scan_shift
+# The description of the chains is a hand-off view written from the routed netlist. It is traced
+# here again from the scan outputs back, and every chain is flushed in the simulator, which must
+# take exactly the described length and inversion.
+scan-check: $(NETLIST) $(SCAN_CHAINS)
+	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --out $(CHECK_DIR)/scan_shift
 	poppy sim -f $(CHECK_DIR)/scan_shift/scan_shift.f --top scan_shift_tb -nospecify --seed $(SIMULATION_SEED) \
 	  > $(CHECK_DIR)/scan_shift/simulation.log 2>&1 || { tail -30 $(CHECK_DIR)/scan_shift/simulation.log; exit 1; }
 	@grep "scan shift:" $(CHECK_DIR)/scan_shift/simulation.log | tail -3

@@ -54,7 +54,7 @@ $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.hash
 	  || { tail -20 $(BUILD)/1_floorplan.log; exit 1; }
 
 # the place stage also writes the scan-inserted netlist, $(BUILD)/tma_scan.v, and its DEF
-$(BUILD)/2_place.hash: $(BUILD)/1_floorplan.odb $(FLOW_COMMON) $(PLACE_STEPS:%=flow/%.tcl) FORCE
+$(BUILD)/2_place.hash: $(BUILD)/1_floorplan.odb $(FLOW_COMMON) $(PLACE_STEPS:%=flow/%.tcl) flow/spares.tcl FORCE
 	$(update_hash)
 
 $(BUILD)/2_place.odb: $(BUILD)/2_place.hash
