@@ -1,25 +1,9 @@
 # scan_en from its port to the scan enable pins of the routed block, at SS on its own extraction
-set platform $::env(PLATFORM_DIR)
-set lib_dir $platform/lib/NLDM
 set views_dir $::env(VIEWS_DIR)
 
-# technology and cells
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_32x46.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
-
 # the slow corner alone
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]] 0]
-  }
-}
-read_liberty $lib_dir/fakeram_32x46.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+set corner SS
+source [file join [file dirname [file normalize [info script]]] corner.tcl]
 
 read_db $::env(VIEWS_INPUT)
 
