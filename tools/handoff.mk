@@ -34,7 +34,7 @@ $(HANDOFF)/tma_chains.csv: $(BUILD)/6_final.v scripts/scan_chains.py
 
 # scan_en's insertion delay and slowest transition at the scan enable pins, at SS, with the shift
 # constraints' port driver
-$(HANDOFF)/tma_scan_enable.csv: $(BUILD)/6_final.odb flow/scan_enable.tcl constraints/tma_shift.sdc
+$(HANDOFF)/tma_scan_enable.csv: $(BUILD)/6_final.odb flow/scan_enable.tcl flow/corner.tcl constraints/tma_shift.sdc
 	@mkdir -p $(@D)
 	VIEWS_INPUT=$< VIEWS_REVISION=$(REVISION) VIEWS_SDC=constraints/tma_shift.sdc VIEWS_DIR=$(HANDOFF) \
 	  $(LAYOUT) -log $(HANDOFF)/scan_enable.log flow/scan_enable.tcl > /dev/null \
@@ -42,14 +42,14 @@ $(HANDOFF)/tma_scan_enable.csv: $(BUILD)/6_final.odb flow/scan_enable.tcl constr
 
 # each mode and corner in a session of its own; the functional session extracts the corner's
 # parasitics, on which the shift session times too
-$(HANDOFF)/tma_func_%.lib $(HANDOFF)/tma_%.spef: $(BUILD)/6_final.odb flow/views.tcl tools/timing_model.tcl constraints/tma_views.sdc \
+$(HANDOFF)/tma_func_%.lib $(HANDOFF)/tma_%.spef: $(BUILD)/6_final.odb flow/views.tcl flow/corner.tcl tools/timing_model.tcl constraints/tma_views.sdc \
   constraints/tma_func.sdc
 	@mkdir -p $(@D)
 	VIEWS_INPUT=$< VIEWS_MODE=func VIEWS_CORNER=$* VIEWS_REVISION=$(REVISION) VIEWS_SDC=constraints/tma_views.sdc \
 	  VIEWS_DIR=$(HANDOFF) $(LAYOUT) -log $(HANDOFF)/views_func_$*.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(HANDOFF)/views_func_$*.log; exit 1; }
 
-$(HANDOFF)/tma_shift_%.lib: $(BUILD)/6_final.odb $(HANDOFF)/tma_%.spef flow/views.tcl tools/timing_model.tcl constraints/tma_views_shift.sdc \
+$(HANDOFF)/tma_shift_%.lib: $(BUILD)/6_final.odb $(HANDOFF)/tma_%.spef flow/views.tcl flow/corner.tcl tools/timing_model.tcl constraints/tma_views_shift.sdc \
   constraints/tma_shift.sdc
 	VIEWS_INPUT=$< VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_REVISION=$(REVISION) VIEWS_SDC=constraints/tma_views_shift.sdc \
 	  VIEWS_DIR=$(HANDOFF) $(LAYOUT) -log $(HANDOFF)/views_shift_$*.log flow/views.tcl > /dev/null \
