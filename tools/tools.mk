@@ -23,10 +23,12 @@ LAYOUT_NETLIST = $(if $(filter a,$(REVISION)),$(BUILD)/synth.v,$(A_BUILD)/tma_sc
 
 LAYOUT = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 
+# the checksums go to a file of this shell's own first, so that two makes in one checkout that
+# check the same stage do not take each other's file
 define update_hash
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE synth floorplan place
