@@ -231,6 +231,15 @@ module tma_tile_read (
 
   // allocation queue, head in entry 0
   assign queue_push = stage_valid[3];
+
+  // The count of occupied entries is formed for both values of head_move, which then only
+  // selects: trf_rd_ready reaches a multiplexer here and no adder, whose arcs from one output to
+  // another the timing views of the block cannot carry.
+  logic [2:0] occupied_if_move;
+  logic [2:0] occupied_if_hold;
+
+  assign occupied_if_move = occupied + {2'b0, !queue_pop};
+  assign occupied_if_hold = occupied - {2'b0, queue_pop};
   assign queue_write = queue_pop ? queue_count - 3'd1 : queue_count;
 
   always_ff @(posedge clk) begin
@@ -240,7 +249,7 @@ module tma_tile_read (
       halt <= 1'b0;
     end else begin
       queue_count <= queue_count + {2'b0, queue_push} - {2'b0, queue_pop};
-      occupied <= occupied + {2'b0, head_move} - {2'b0, queue_pop};
+      occupied <= head_move ? occupied_if_move : occupied_if_hold;
       if (fault_valid) begin
         halt <= 1'b1;
       end
