@@ -523,15 +523,17 @@ following at the same place in the chip, as placement and routing blockages.
      - (41.306, 154.496) to (59.306, 172.496)
    * - Riser
      - M5 to M7
-     - (41.306, 160.880) to (59.306, 163.880)
+     - (41.306, 161.580) to (59.306, 163.180)
    * - Corridor
      - M8
-     - (0, 160.880) to (59.306, 163.880)
+     - (0, 161.580) to (59.306, 163.180)
 
 The monitor's wires climb from M4 to M8 in the riser, inside the square. The corridor lies in the
-3.8 um gap between the M8 straps centred at y = 159.68 um and 165.08 um, 0.4 um clear of each, so the
-mesh loses nothing to it. Its 3 um hold the six wires at twice the minimum width with a shield beside
-each (M8 pitch 0.08 um). The power grid cuts its M5 to M7 straps back from the riser to their last
+3.8 um gap between the M8 straps centred at y = 159.68 um and 165.08 um, 1.1 um clear of each, over
+the 1.0 um that M8 asks beside a strap 1.6 um wide, so the mesh loses nothing to it (a first
+corridor of 3 um, 0.4 um from each strap, made the grid cut both straps back to the square's east
+side). Its 1.6 um hold the six wires at twice the minimum width with a shield beside each, 13 lines
+at a pitch of 0.12 um. The power grid cuts its M5 to M7 straps back from the riser to their last
 crossings outside it, and the block's own signal wires on M5 to M7 go round the riser.
 
 .. list-table::

@@ -19,10 +19,11 @@ set keepout_size 18.0
 set keepout_x 0.40
 set keepout_y 0.65
 
-# monitor exit: a band of 3 um from 6.384 um above the keep-out's south edge, which lies in the
-# 3.8 um gap between the M8 straps at y = 159.68 and 165.08 um, 0.4 um clear of each
-set monitor_band_offset 6.384
-set monitor_band_height 3.0
+# monitor exit: a band of 1.6 um from 7.084 um above the keep-out's south edge, in the 3.8 um gap
+# between the 1.6 um M8 straps at y = 159.68 and 165.08 um, 1.1 um clear of each, since M8 asks
+# 1.0 um beside so wide a strap and the grid cut both straps back at 0.4 um
+set monitor_band_offset 7.084
+set monitor_band_height 1.6
 
 # macros
 set macro_halo 1.08
