@@ -216,14 +216,14 @@ PINS 38 ;
         + PLACED ( 60000 60000 ) N ;
 END PINS
 BLOCKAGES 9 ;
-    - LAYER M8 RECT ( 0 75384 ) ( 33000 78384 ) ;
+    - LAYER M8 RECT ( 0 76084 ) ( 33000 77684 ) ;
     - LAYER M1 RECT ( 15000 69000 ) ( 33000 87000 ) ;
     - LAYER M2 RECT ( 15000 69000 ) ( 33000 87000 ) ;
     - LAYER M3 RECT ( 15000 69000 ) ( 33000 87000 ) ;
     - LAYER M4 RECT ( 15000 69000 ) ( 33000 87000 ) ;
-    - LAYER M5 RECT ( 15000 75384 ) ( 33000 78384 ) ;
-    - LAYER M6 RECT ( 15000 75384 ) ( 33000 78384 ) ;
-    - LAYER M7 RECT ( 15000 75384 ) ( 33000 78384 ) ;
+    - LAYER M5 RECT ( 15000 76084 ) ( 33000 77684 ) ;
+    - LAYER M6 RECT ( 15000 76084 ) ( 33000 77684 ) ;
+    - LAYER M7 RECT ( 15000 76084 ) ( 33000 77684 ) ;
     - PLACEMENT RECT ( 15000 69000 ) ( 33000 87000 ) ;
 END BLOCKAGES
 SPECIALNETS 1 ;
