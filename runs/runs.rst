@@ -179,3 +179,12 @@ that changed the design or the flow are beside this table.
      - 0
      - 14,264 (A), 14,335 (B) (sign-off); 92,256 (A), 93,317 (B) cells
      - Release 1.1
+   * - release 1.2, both revisions with ``--release`` from a clean checkout, SIGNOFF PASS
+     - 2b30fbe
+     - GDS, sign-off, hand-off views
+     - +16.7 (A), +47.5 (B) (sign-off)
+     - +7.0 (A), +1.0 (B) (sign-off)
+     - 0 (439 (A) and 145 (B) entries in the congestion report)
+     - 0
+     - 14,515 (A), 14,540 (B) (sign-off); 94,567 (A), 95,822 (B) cells, 396 of them spares
+     - Release 1.2
