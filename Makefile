@@ -43,10 +43,10 @@ check-floorplan: $(BUILD)/1_floorplan.def $(BUILD)/2_place.def
 	  --settings flow/settings/tma_$(REVISION).tcl
 
 # router violations and negative slack must be listed in signoff/pending
-# revision B is held to at most 96,150 placed cells without taps and fill
+# revision B is held to at most 96,150 placed cells without taps and fill, and to 66% utilization
 check-flow: $(BUILD)/6_report.log
 	$(PYTHON) scripts/check_flow.py --report $(BUILD)/6_report.log --route-log $(BUILD)/5_route.log --pending signoff/pending \
-	  $(if $(filter b,$(REVISION)),--max-cells 96150)
+	  $(if $(filter b,$(REVISION)),--max-cells 96150 --max-utilization 66.0)
 
 # revision B is proved against revision A's scan-inserted netlist as well as the RTL, and has no
 # synthesis of its own to simulate from reset

@@ -127,6 +127,32 @@ proc report_clock_spread {stage} {
 }
 
 # instances, setup and hold per scene, worst paths
+# utilization as the specification measures it: every instance but fill, macros, taps and spares
+# included, over the core less the monitor keep-out, which is the one placement blockage
+proc report_utilization {stage} {
+  set block [ord::get_db_block]
+  set used 0
+  set counted 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    incr counted
+  }
+  set core [$block getCoreArea]
+  set blockages [$block getBlockages]
+  if {[llength $blockages] != 1} {
+    error "utilization: [llength $blockages] placement blockages, where the keep-out is the only one"
+  }
+  set box [[lindex $blockages 0] getBBox]
+  set overlap [expr {max(0, min([$core xMax], [$box xMax]) - max([$core xMin], [$box xMin])) *
+    double(max(0, min([$core yMax], [$box yMax]) - max([$core yMin], [$box yMin])))}]
+  set free [expr {double([$core dx]) * [$core dy] - $overlap}]
+  set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  puts [format "%s utilization: %.2f%% (%.1f um2 of %.1f um2 in %d instances with macros, taps and spares, without fill)" \
+    $stage [expr {100.0 * $used / $free}] [expr {$used / $dbu2}] [expr {$free / $dbu2}] $counted]
+}
+
 proc report_stage {stage} {
   global result_dir
   set block [ord::get_db_block]
@@ -146,6 +172,7 @@ proc report_stage {stage} {
   }
   puts [format "%s: %d instances, %d cells (%d spare), SLVT %.1f%%" $stage [llength [$block getInsts]] $cells $spares \
     [expr {100.0 * $slvt / $cells}]]
+  report_utilization $stage
   report_design_area
   foreach scene {slow fast shift_slow shift_fast} {
     if {![llength [get_scenes $scene]]} continue

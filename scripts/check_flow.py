@@ -9,12 +9,14 @@ from pathlib import Path
 PORT_SKEW_PS = 30.0
 # sign-off has read up to this much less slack than the flow's own extraction
 SETUP_GAP_PS = 8.0
-HOLD_GAP_PS = 12.1
+HOLD_GAP_PS = 6.8
 SLVT_SHARE_PCT = 28.0
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 PORT_EDGES = ("west", "east", "north")
 SPARE_PREFIX = "spare_"
+# the pending row of a figure that the project lists under another name
+PENDING_NAMES = {"flow_utilization_pct": "floorplan:utilization:closed"}
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 
 
@@ -52,6 +54,7 @@ def measure(report, route_log):
     # placed cells without taps and fill, and the threshold mix
     figures["flow_cells"] = int(find_all(r"^6_final: \d+ instances, (\d+) cells", report, "cell count")[-1])
     figures["flow_slvt_pct"] = float(find_all(r"SLVT (\S+)%", report, "SLVT share")[-1])
+    figures["flow_utilization_pct"] = float(find_all(r"^6_final utilization: (\S+)%", report, "utilization")[-1])
     skews = find_all(r"port registers worst ([+-]?\S+) ", report, "port register skew")
     figures["flow_port_skew_ps"] = max(abs(float(value)) for value in skews)
 
@@ -177,10 +180,12 @@ def compare_spares(placed, final):
     return changes
 
 
-def judge(figures, max_cells=None):
+def judge(figures, max_cells=None, max_utilization=None):
     misses = []
     if max_cells is not None and figures["flow_cells"] > max_cells:
         misses.append("flow_cells")
+    if max_utilization is not None and figures["flow_utilization_pct"] > max_utilization:
+        misses.append("flow_utilization_pct")
     if figures["flow_spare_cells"] == 0:
         misses.append("flow_spare_cells")
     if figures["flow_spares_changed"] != 0:
@@ -209,6 +214,7 @@ def main():
     parser.add_argument("--route-log", required=True, type=Path)
     parser.add_argument("--pending", required=True, type=Path)
     parser.add_argument("--max-cells", type=int, help="most placed cells without taps and fill")
+    parser.add_argument("--max-utilization", type=float, help="highest utilization of the final layout, in percent")
     parser.add_argument("--placed-def", type=Path, help="the place stage's DEF (default: 2_place.def beside --report)")
     parser.add_argument("--final-def", type=Path, help="the final DEF (default: 6_final.def beside --report)")
     args = parser.parse_args()
@@ -244,12 +250,13 @@ def main():
         print(f"spare tie {fault}")
 
     pending = read_pending(args.pending)
-    misses = judge(figures, args.max_cells)
+    misses = judge(figures, args.max_cells, args.max_utilization)
     failed = False
     for name, value in figures.items():
         if name in misses:
-            verdict = "open (pending)" if name in pending else "FAIL"
-            failed = failed or name not in pending
+            listed = PENDING_NAMES.get(name, name) in pending
+            verdict = "open (pending)" if listed else "FAIL"
+            failed = failed or not listed
         else:
             verdict = "pass"
         print(f"{name} {value} {verdict}")

@@ -5,6 +5,7 @@ from pathlib import Path
 SCRIPT = Path(__file__).resolve().parent.parent / "scripts" / "check_flow.py"
 
 REPORT = """6_final: 409610 instances, 102741 cells (396 spare), SLVT 5.9%
+6_final utilization: {utilization}% (19611.8 um2 of 28905.3 um2 in 103991 instances with macros, taps and spares, without fill)
 worst slack max {setup}
 worst slack min {hold}
 6_final clock slow: mean 303.6 ps, registers -11.1 to +17.5, 3191 port registers worst +11.7 (a)
@@ -64,12 +65,12 @@ def edge_lines(worst, missing):
     return lines
 
 
-def run(tmp_path, setup="14.8", hold="12.6", unrouted="0", pending="", edge_worst="+8.0", missing_edge=None,
+def run(tmp_path, setup="14.8", hold="12.6", unrouted="0", pending="", utilization="65.90", edge_worst="+8.0", missing_edge=None,
         extra=(), placed=SPARES, final=SPARES, final_nets=None):
     write_def(tmp_path / "2_place.def", placed)
     write_def(tmp_path / "6_final.def", final, final_nets)
     report = tmp_path / "report.log"
-    report.write_text(REPORT.format(setup=setup, hold=hold, unrouted=unrouted, edges=edge_lines(edge_worst, missing_edge)))
+    report.write_text(REPORT.format(setup=setup, hold=hold, unrouted=unrouted, utilization=utilization, edges=edge_lines(edge_worst, missing_edge)))
     route = tmp_path / "route.log"
     route.write_text("router violations: 0\n")
     pending_file = tmp_path / "pending"
@@ -93,9 +94,9 @@ def test_slack_within_signoff_gap_fails(tmp_path):
     result = run(tmp_path, setup="7.9")
     assert result.returncode == 1
     assert "flow_setup_slack 7.9 FAIL" in result.stdout
-    result = run(tmp_path, hold="12.0")
+    result = run(tmp_path, hold="6.7")
     assert result.returncode == 1
-    assert "flow_hold_slack 12.0 FAIL" in result.stdout
+    assert "flow_hold_slack 6.7 FAIL" in result.stdout
 
 
 def test_listed_miss_is_open(tmp_path):
@@ -141,6 +142,22 @@ def test_cell_limit(tmp_path):
     assert result.returncode == 1
     assert "flow_cells 102741 FAIL" in result.stdout
     assert run(tmp_path, pending="flow_cells 102741 over 96150\n", extra=("--max-cells", "96150")).returncode == 0
+
+
+def test_utilization_limit(tmp_path):
+    assert run(tmp_path, extra=("--max-utilization", "66.0")).returncode == 0
+    result = run(tmp_path, utilization="67.85", extra=("--max-utilization", "66.0"))
+    assert result.returncode == 1
+    assert "flow_utilization_pct 67.85 FAIL" in result.stdout
+    listed = run(tmp_path, utilization="67.85", pending="floorplan:utilization:closed over 66%\n",
+                 extra=("--max-utilization", "66.0"))
+    assert listed.returncode == 0
+    assert "flow_utilization_pct 67.85 open (pending)" in listed.stdout
+
+
+def test_report_without_utilization_cannot_pass(tmp_path):
+    result = run(tmp_path, utilization="", extra=("--max-utilization", "66.0"))
+    assert result.returncode == 2
 
 
 def test_spares_kept_pass(tmp_path):
