@@ -1,0 +1,10 @@
+set die_width 20.0
+set utilization 0.1
+set aspect_ratio 2.0
+set reference_width 0.0
+set east_strip 0.05
+set keepout_size 1.0
+set keepout_x 0.5
+set keepout_y 0.0375
+set monitor_band_offset 0.2
+set monitor_band_height 0.2
