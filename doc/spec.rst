@@ -469,8 +469,16 @@ cells than the plan assumed (see Sizing and throughput).
 
 Revision B removes 0.05 W along the east edge. With the plan's estimate its utilization is
 15,937 / (109.25 x 230 - 324) = 64.3%, which leaves about 430 um\ :sup:`2` of repair below the
-66% limit. Revision A's figures are given in the run record "Revision A, first sign-off". Revision B has not
-been built yet.
+66% limit. Revision A's figures are given in the run record "Revision A, first sign-off".
+
+The requirement's 66% holds for the layout that is signed off, so utilization is also measured on
+the routed layout by the same formula: every placed instance but fill (standard cells with the
+clock tree, repair and hold buffers, taps, spare cells and macros) over the core less the keep-out.
+The floorplan's figure leaves out all that the layout adds after placement, which at release 1.2
+was 1,455 um\ :sup:`2` in revision B, so it cannot stand for the signed-off design. The flow report
+gives the figure for every stage, and the flow check fails revision B's final layout above 66.00%.
+Release 1.2's revision B read 62.82% at the floorplan and 67.85% routed (run record "Area after the
+floorplan").
 
 The macros block M1 to M4, and M5 and M7 run vertically, so M6 is the only horizontal layer over a
 macro or the keep-out. The macros are therefore kept in compact arrays with channels running west
@@ -625,7 +633,14 @@ registers. At SS the west ports leave 833 - 25 - 300 = 508 ps inside the block, 
 register through at most one gate. The clock enters at the middle of the south edge. The tree is
 balanced to the port registers on every edge, whose arrivals lie within 30 ps of their mean at
 every corner, and the macro clock pins hang on the register tree. Clock trunks are routed on M5 and
-M6 with double width and spacing.
+M6 at the layers' own width with double spacing. The plan asks for double width as well, but the
+kit's width table has no double width on these layers, and the narrowest wide width that it allows
+(0.120 um on M5, 0.160 um on M6, five times the default) is read differently by the layout's
+extraction and by sign-off's. On the 627 trunk nets of release 1.2's revision B the layout's
+extraction gave 49% more capacitance and 28% less resistance than sign-off's, against 10% and 2% on
+the other nets, and the trunks alone made the hold gap between the two of up to 15 ps (run record
+"Area after the floorplan"). Each such trunk also took about five M6 tracks, and M6 is the only
+horizontal layer over the macros.
 
 The tree is sized from its loads. The 23,324 flip-flop clock pins present 0.46 fF each, and the 48
 SRAM clock pins hang on 32 macro buffers. At SS a BUFx8 reaches the 60 ps slew aim at 35 fF, a
@@ -634,16 +649,26 @@ loads its buffer with 24 fF, so a BUFx8 drives it with room for routing, and the
 about 600 such leaves. With four to five loads per trunk buffer, four levels of BUFx12 and BUFx16f
 join them to a BUFx16f root at the middle of the south edge, whose farthest register lies about
 310 um of wire away. The tree builder gets these cells (BUFx4 to BUFx16f), the root, the slew aim
-and a skew limit of 20 ps, and chooses each cell's size from them. Trees built with every leaf
+and a skew limit of 70 ps, and chooses each cell's size from them. The builder holds back about
+50 ps of that limit for what legalizing and routing may add, so a limit under that reserve leaves
+it no room: with 20 ps it built trees of 1,000 to 1,900 buffers from placements that differed
+little, with leaves of a dozen flip-flops behind the clock gates. With 70 ps the builder reports
+room, and from release 1.2's placements it built 1,185 buffers in revision A (1,939 with 20 ps)
+and 799 in revision B (1,629), at a skew of 20 to 30 ps. The port registers stay within 30 ps of
+their edge's mean, which the flow's check holds. Trees built with every leaf
 fixed at a BUFx8 of at most 40 flip-flops came out deeper, with up to 90 ps more insertion delay,
 more buffers and less setup slack, so the builder's own choice stands (run record "Power and area
 recovery").
 
-Hold is repaired in the layout to 12.5 ps above the limit, at the slow and fast corners of both
-modes, and only at the ends that miss that margin. The margin lies above the largest gap that was
-measured between the layout's timer and sign-off at any end of release 1.0's revision B, 12.07 ps
-at a data input of the drain; at the ends within 30 ps of the limit the gap was at most 10.6 ps.
-At the output ports the layout's timer read 11 to 31 ps less hold slack than sign-off.
+Hold is repaired in the layout to 7.0 ps above the limit after the tree and on the global routes,
+and to 8.5 ps on the extracted wires after routing, at the slow and fast corners of both modes, and
+only at the ends that miss that margin. The margin lies above the largest gap measured between the
+layout's timer and sign-off's parasitics at any end within 40 ps of the limit, 6.77 ps at a macro
+input of revision B, on layouts with the trunks above (run record "Area after the floorplan"). The
+1.5 ps more after routing covers the routed repair's own parasitics, which read up to 1.7 ps more
+hold slack than the final extraction. With the wide trunks of release 1.2 the gap reached 15.0 ps,
+and the margin then had to be 12.5 and 14 ps. At SS the layout's timer reads on average 12 ps less
+setup slack than sign-off, and at most 3.7 ps more at any end.
 
 Power
 -----

@@ -68,9 +68,7 @@ proc drives_registers {net} {
   return 0
 }
 
-# wide wires on the nets above the leaves
-# the kit's width tables have no double width on M5 and M6, so the trunks take the narrowest wide
-# width that they allow, with the spacing that wide metal needs
+# double spacing on the nets above the leaves
 create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 set trunks 0
 foreach net [clock_nets $clock_net] {
@@ -79,7 +77,7 @@ foreach net [clock_nets $clock_net] {
     incr trunks
   }
 }
-puts "clock trunks with the wide rule: $trunks"
+puts "clock trunks with the trunk rule: $trunks"
 
 # port budgets now count from the mean arrival of the tree, and shift is timed alongside
 source $flow_dir/modes.tcl

@@ -68,14 +68,19 @@ set spare_group {
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_max_skew 20
+# the builder holds back about 50 ps for legalizing and routing, so a limit below that reserve
+# leaves it no room and the tree's size swings with the placement
+set clock_max_skew 70
 set clock_max_slew 60
 set clock_macro_buffer BUFx16f_ASAP7_75t_L
-set trunk_width {M5 0.120 M6 0.160}
-set trunk_spacing {M5 0.072 M6 0.072}
+# default width with double spacing: the kit's wide widths are five times the default, and the
+# layout's extraction read them with far more capacitance and less resistance than sign-off's
+set trunk_width {M5 0.024 M6 0.032}
+set trunk_spacing {M5 0.048 M6 0.064}
 set cts_setup_margin 15
-# above the largest gap between this flow's hold slack and sign-off's, 12.07 ps at release 1.0
-set hold_margin 12.5
+# above the largest gap between this flow's hold slack and sign-off's, 6.77 ps on the layouts of
+# release 1.3's settings
+set hold_margin 7.0
 
 # routing
 set global_route_adjustment 0.25
@@ -84,4 +89,4 @@ set slew_margin 10
 set routed_setup_margin 10
 # 1.5 ps more after routing, where the repair's own parasitics read up to 1.7 ps more hold slack
 # than the final extraction
-set routed_hold_margin 14
+set routed_hold_margin 8.5
