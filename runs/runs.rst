@@ -188,3 +188,40 @@ that changed the design or the flow are beside this table.
      - 0
      - 14,515 (A), 14,540 (B) (sign-off); 94,567 (A), 95,822 (B) cells, 396 of them spares
      - Release 1.2
+   * - trial S, revision B from release 1.2's placement, skew limit 70 ps
+     - 8dc92d8, settings changed
+     - GDS
+     - +18.9 / 0 (flow)
+     - +14.0 (flow)
+     - 0 (136 entries in the congestion report)
+     - 0
+     - 14,226 (91,743 cells, 66.76% utilization)
+     - Area after the floorplan
+   * - trial N1, revision B from release 1.2's placement, trunks at the default width
+     - 8dc92d8, settings changed
+     - GDS
+     - +33.5 / 0 (flow)
+     - +14.1 (flow); largest gap to sign-off's parasitics 5.5
+     - 0 (87 entries)
+     - 0
+     - 14,525 (95,040 cells, 67.80%)
+     - Area after the floorplan
+   * - trial C1, both revisions, skew limit 70 ps, default-width trunks, hold margins 7.0 and 8.5 ps
+     - 8dc92d8, settings changed (committed as 724e07c)
+     - GDS
+     - +30.2 (A), +16.8 (B) / 0 (flow)
+     - +8.6 (A), +8.6 (B) (flow); largest gap to sign-off's parasitics 5.93 (A), 6.77 (B)
+     - 0 (382 (A) and 146 (B) entries)
+     - 0
+     - 14,167 (A), 14,078 (B) (90,701 and 89,765 cells, 63.14% and 66.25%)
+     - Area after the floorplan
+   * - seven trials on C1 (scan_en tree, clock slew aim, setup margins, hold margin before routing,
+       setup repair at placement, setup slack spent on area, macro tie cells), none kept
+     - 8dc92d8, flow changed
+     - GDS (six), placement (one)
+     - +11.9 to +38.5 (B, flow)
+     - +8.5 to +8.6 (B, flow)
+     - 0
+     - 0
+     - revision B at 66.23% to 66.50%
+     - Area after the floorplan
