@@ -89,7 +89,7 @@ groute: $(BUILD)/4_groute.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_report.log
 gds: $(BUILD)/6_final.gds
-pictures: doc/layout_$(REVISION).png $(BUILD)/4_groute_congestion.png
+pictures: doc/layout_$(REVISION).png doc/congestion_$(REVISION).png
 
 $(BUILD)/3_cts.hash: $(BUILD)/2_place.odb $(LATE_COMMON) flow/cts.tcl FORCE
 	$(update_hash)
@@ -161,3 +161,7 @@ doc/layout_$(REVISION).png: $(BUILD)/6_final.def scripts/layout_image.tcl
 $(BUILD)/4_groute_congestion.png: $(BUILD)/4_groute.def $(BUILD)/4_groute_congestion.rpt scripts/layout_image.tcl
 	IMAGE_DEF=$< IMAGE_MARKERS=$(BUILD)/4_groute_congestion.rpt IMAGE_WIDTH=500 IMAGE_OUTPUT=$@ \
 	  $(PICTURE) > $(BUILD)/congestion_image.log 2>&1
+
+# the global route's overflow of each revision, kept beside the layout pictures
+doc/congestion_$(REVISION).png: $(BUILD)/4_groute_congestion.png
+	cp $< $@
