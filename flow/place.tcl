@@ -129,12 +129,16 @@ repair_design
 
 # scan_en is held constant in both modes from here on, so the later repairs see no slew on its tree
 # and sized its buffers down to hold cells, 490 ps slow at sign-off in revision B of 219420b; the
-# tree keeps the cells sized here
+# tree keeps the cells sized here. Its nets are kept too, because setup repair after the tree split
+# leaf nets behind weak buffers (381 ps at clock gates' scan enables in revision A of c3757f7)
 set scan_tree {}
 set next [list [[$block findBTerm scan_en] getNet]]
+set scan_nets 0
 while {[llength $next]} {
   set net [lindex $next end]
   set next [lrange $next 0 end-1]
+  $net setDoNotTouch 1
+  incr scan_nets
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
@@ -143,7 +147,7 @@ while {[llength $next]} {
     lappend next [[$inst findITerm Y] getNet]
   }
 }
-puts "scan enable tree: [llength $scan_tree] cells kept as sized"
+puts "scan enable tree: [llength $scan_tree] cells and $scan_nets nets kept as sized"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup {*}$setup_repair_args
 detailed_placement
