@@ -662,11 +662,12 @@ recovery").
 
 Hold is repaired in the layout to 7.0 ps above the limit after the tree and on the global routes,
 and to 8.5 ps on the extracted wires after routing, at the slow and fast corners of both modes, and
-only at the ends that miss that margin. The margin lies above the largest gap measured between the
-layout's timer and sign-off's parasitics at any end within 40 ps of the limit, 6.77 ps at a macro
-input of revision B, on layouts with the trunks above (run record "Area after the floorplan"). The
-1.5 ps more after routing covers the routed repair's own parasitics, which read up to 1.7 ps more
-hold slack than the final extraction. With the wide trunks of release 1.2 the gap reached 15.0 ps,
+only at the ends that miss that margin. The routed margin lies above the largest gap measured
+between the layout's timer and sign-off's parasitics at any end within 40 ps of the limit, 7.39 ps
+at a macro input of revision A on release 1.3's layouts (6.63 ps in revision B), and leaves room
+for the routed repair's own parasitics, which read up to 1.7 ps more hold slack than the final
+extraction (run record "Area after the floorplan"). The margin before routing only sets how much
+of the padding is done on estimated wires. With the wide trunks of release 1.2 the gap reached 15.0 ps,
 and the margin then had to be 12.5 and 14 ps. At SS the layout's timer reads on average 12 ps less
 setup slack than sign-off, and at most 3.7 ps more at any end.
 

@@ -272,7 +272,9 @@ extraction changed nothing either, since that extraction does not read them. Ove
 15.0 ps (revision B) and 12.8 ps (revision A). Routed without the trunk rule, revision B's largest
 gap was 6.3 ps (deviation 0.7 ps), and with the trunks at the default width and double spacing
 5.5 ps. With all three changes kept below, the largest gaps are 5.93 ps (A) and 6.77 ps (B), both
-at macro write-data inputs, and the hold margins are set above them.
+at macro write-data inputs, and on the release layouts of 871a912 they are 7.39 ps (A) and 6.63 ps
+(B), again at macro inputs. The routed hold margin of 8.5 ps lies above them, and the flow check
+holds the flow's final hold slack to at least 7.4 ps.
 
 Setup goes the other way. On the kept trial's layouts the flow reads 12.3 ps (A) and 12.6 ps (B)
 less setup slack than sign-off's parasitics on average, at most 3.7 ps more at any end within 80 ps
@@ -383,13 +385,20 @@ size of its cells, sets the drive that it needs. The other trials moved utilizat
 or less, or changed the tree by up to 300 buffers, which is as much as they gained. In C1's
 revision B the hold buffers end at flip-flop data inputs (1,574), macro inputs (555), scan inputs
 (413) and other hold buffers (642). The macro inputs need about 50 ps of hold by their model, and
-the scan hops are no longer the largest group.
+the scan hops are no longer the largest group, so the order of the chains within the leaves was
+not changed. The hold cells are already the library's delay cells, HB1xp67 to HB4xp67 (1,069,
+836, 1,030 and 350 in C1's revision B). At FF and a light load they give 11.6, 18.2, 25.6 and
+33.8 ps for 0.058 to 0.102 um\ :sup:`2`, 199 to 331 ps per um\ :sup:`2`, so the larger ones
+already serve the ends that need the most, and no kind was barred.
 
 Result
 ------
 
-C1 is the committed flow. Revision B's routed utilization is 66.25% in the trial, over the 66%
-requirement by 0.25 points (about 72 um\ :sup:`2`). The row ``floorplan:utilization:closed``
+C1 is the committed flow (724e07c). Its first release run showed that setup repair after the tree
+had split revision A's ``scan_en`` leaf nets behind 13 weak buffers, 381 ps slow at two clock
+gates, so the tree's nets are now kept from placement on as its cells were (871a912). With that,
+revision B's routed utilization is 66.23% (19,145 um\ :sup:`2`, 89,684 cells), over the 66%
+requirement by 0.23 points (about 67 um\ :sup:`2`), and revision A's 63.10% (90,682 cells). The row ``floorplan:utilization:closed``
 stays in signoff/pending. What is left is the spread of the tree with the placement, the
 ``scan_en`` tree (122 um\ :sup:`2`), the port buffers (158 um\ :sup:`2`) and the macro inputs'
 hold, none of which a trial here reduced. The release run's figures are in the run record

@@ -78,8 +78,7 @@ set clock_macro_buffer BUFx16f_ASAP7_75t_L
 set trunk_width {M5 0.024 M6 0.032}
 set trunk_spacing {M5 0.048 M6 0.064}
 set cts_setup_margin 15
-# above the largest gap between this flow's hold slack and sign-off's, 6.77 ps on the layouts of
-# release 1.3's settings
+# padding on estimated wires, which the routed repair below completes
 set hold_margin 7.0
 
 # routing
@@ -87,6 +86,7 @@ set global_route_adjustment 0.25
 set route_setup_margin 15
 set slew_margin 10
 set routed_setup_margin 10
-# 1.5 ps more after routing, where the repair's own parasitics read up to 1.7 ps more hold slack
-# than the final extraction
+# above the largest gap between this flow's final hold slack and sign-off's, 7.39 ps on release
+# 1.3's layouts, with room for the routed repair's own parasitics, which read up to 1.7 ps more
+# hold slack than the final extraction
 set routed_hold_margin 8.5
