@@ -174,13 +174,13 @@ from the bumps to the block's pins within the rest of its budget.
    * - Block's own drop, revision B
      - 2.28% on VDD (14.4 mV), 1.86% on VSS (11.7 mV)
    * - Power at SS on the workload (estimate)
-     - revision A 269.1 mW, revision B 267.9 mW, of which 231.0 mW in the macros
+     - revision A 266.8 mW, revision B 266.2 mW, of which 231.0 mW in the macros
    * - Current at SS (estimate)
-     - 427 mA on each rail (the larger power over 0.63 V)
+     - 423 mA on each rail (the larger power over 0.63 V)
 
 The power and current are estimates, because the SRAM macros' share comes from their typical
 view and their stated figures (1.5 mW for each 32x46 macro and 3 mW for each 64x64 macro). The
-drop and power figures are those of the release 1.2 run at 2b30fbe (run record "Release 1.2").
+drop and power figures are those of the release 1.3 run at 92e994e (run record "Release 1.3").
 
 Clocks, scan and reset
 ----------------------
@@ -229,8 +229,8 @@ through every chain in simulation. The 44 spare flip-flops are on no chain.
 ``scan_en`` reaches the scan enable pins of every flip-flop and clock gate through a buffer tree.
 Each revision's ``tma_scan_enable.csv`` gives its insertion delay from the port to those pins and
 the slowest transition there, at SS (0.63 V, 100 C) on the routed layout's extraction, with the 5%
-late derate and the shift constraints' driver on the port (views of the release 1.2 run at
-2b30fbe):
+late derate and the shift constraints' driver on the port (views of the release 1.3 run at
+92e994e):
 
 .. list-table::
    :header-rows: 1
@@ -241,13 +241,13 @@ late derate and the shift constraints' driver on the port (views of the release 
      - Insertion delay, clock gates
      - Slowest transition, flip-flops and clock gates
    * - Revision A
-     - 182.0 to 485.9 ps, mean 329.7 ps (23,324 pins)
-     - 272.1 to 402.8 ps, mean 346.7 ps (210 pins)
-     - 151.3 and 154.0 ps
+     - 176.1 to 478.3 ps, mean 320.9 ps (23,324 pins)
+     - 250.9 to 403.6 ps, mean 329.9 ps (210 pins)
+     - 153.8 and 157.1 ps
    * - Revision B
-     - 154.1 to 467.5 ps, mean 322.6 ps (23,324 pins)
-     - 225.9 to 405.1 ps, mean 313.5 ps (210 pins)
-     - 161.6 and 162.9 ps
+     - 153.9 to 461.3 ps, mean 322.7 ps (23,324 pins)
+     - 232.0 to 404.1 ps, mean 317.1 ps (210 pins)
+     - 159.9 and 160.9 ps
 
 The top must let ``scan_en`` settle over the slowest of these before the first capture or shift
 edge after it changes; the shift views carry its setup and hold at the block's pins.
@@ -310,15 +310,15 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - TT
      - FF
    * - Revision A
-     - 306.7 ps
-     - 228.4 ps
-     - 184.2 ps
+     - 287.3 ps
+     - 220.4 ps
+     - 182.6 ps
    * - Revision B
-     - 308.9 ps
-     - 235.3 ps
-     - 193.8 ps
+     - 278.9 ps
+     - 213.5 ps
+     - 176.7 ps
 
-The arrivals are those of the views of the release 1.2 run at 2b30fbe. The registers on port paths
+The arrivals are those of the views of the release 1.3 run at 92e994e. The registers on port paths
 lie within 30 ps of the mean at every corner.
 
 Views
@@ -400,12 +400,12 @@ layer. It reads each Liberty file back in OpenSTA and times setup and hold of on
 to output of one output on each edge (and in shift mode those of ``scan_in[0]``, ``scan_en`` and
 ``scan_out[0]``), against the routed netlist with that corner's SPEF under the block's own
 constraints of that mode, at a 20 ps slew and a 5 fF load. An arc may be optimistic by 2 ps at
-most, which is well under the 14 ps of hold margin that the block is routed with, and pessimistic
+most, which is well under the 8.5 ps of hold margin that the block is routed with, and pessimistic
 by 1% of the period (8.33 ps) at most. For revision B the check also compares its pin table with
 revision A's.
 
-The figures below are from the views built and checked in the release checkout of 2b30fbe
-(run record "Release 1.2"). Every check passed in both revisions. The largest differences of the
+The figures below are from the views built and checked in the release checkout of 92e994e
+(run record "Release 1.3"). Every check passed in both revisions. The largest differences of the
 model from the block, in ps, over the sampled arcs (``make handoff-check``; 28 arcs in the
 functional mode and 40 in shift) and over every port (``make handoff-check-all``; 10,268 arcs a
 view):
@@ -420,65 +420,65 @@ view):
      - Every port, optimistic
      - Every port, pessimistic
    * - A, functional, SS
-     - 0.11
-     - 0.82
-     - 0.29 (l1_rsp_data[293] setup rise)
-     - 0.88 (ptw_req_vpn[1] early fall)
-   * - A, functional, TT
-     - 0.21
-     - 0.28
-     - 0.28 (trf_rd_data[495] hold rise)
-     - 0.49 (l1_req_data[84] late rise)
-   * - A, functional, FF
-     - 0.04
-     - 0.49
-     - 0.15 (l1_rsp_data[33] hold rise)
-     - 0.66 (l1_req_data[0] late rise)
-   * - A, shift, SS
-     - 0.11
-     - 0.82
-     - 0.29 (l1_rsp_data[293] setup rise)
-     - 0.88 (ptw_req_vpn[1] early fall)
-   * - A, shift, TT
-     - 0.21
-     - 0.32
-     - 0.28 (trf_rd_data[495] hold rise)
-     - 0.49 (l1_req_data[84] late rise)
-   * - A, shift, FF
      - 0.07
-     - 0.49
-     - 0.15 (l1_req_data[0] early rise)
-     - 0.66 (l1_req_data[0] late rise)
+     - 0.83
+     - 0.29 (l1_rsp_data[298] hold rise)
+     - 0.95 (l1_req_data[211] early fall)
+   * - A, functional, TT
+     - 0.07
+     - 0.38
+     - 0.29 (l1_rsp_data[1] hold rise)
+     - 0.70 (l1_req_data[93] late rise)
+   * - A, functional, FF
+     - 0.13
+     - 0.50
+     - 0.16 (l1_rsp_data[35] hold rise)
+     - 0.64 (l1_req_data[119] late rise)
+   * - A, shift, SS
+     - 0.08
+     - 0.83
+     - 0.29 (l1_rsp_data[298] hold rise)
+     - 0.95 (l1_req_data[211] early fall)
+   * - A, shift, TT
+     - 0.07
+     - 0.52
+     - 0.29 (l1_rsp_data[1] hold rise)
+     - 0.70 (l1_req_data[93] late rise)
+   * - A, shift, FF
+     - 0.13
+     - 0.50
+     - 0.16 (l1_rsp_data[35] hold rise)
+     - 0.64 (l1_req_data[119] late rise)
    * - B, functional, SS
-     - 0.11
-     - 0.79
-     - 0.31 (l1_rsp_data[350] hold rise)
-     - 0.95 (l1_req_store early fall)
-   * - B, functional, TT
-     - 0.06
-     - 0.34
-     - 0.25 (l1_rsp_data[35] hold fall)
-     - 0.49 (l1_req_data[128] early fall)
-   * - B, functional, FF
-     - 0.05
-     - 0.58
-     - 0.19 (trf_rd_data[495] hold rise)
-     - 0.64 (ptw_req_vpn[4] late rise)
-   * - B, shift, SS
-     - 0.21
-     - 0.79
-     - 0.31 (l1_rsp_data[350] hold rise)
-     - 0.95 (l1_req_store early fall)
-   * - B, shift, TT
      - 0.09
-     - 0.34
-     - 0.25 (l1_rsp_data[35] hold fall)
-     - 0.49 (l1_req_data[128] early fall)
+     - 0.89
+     - 0.21 (l1_rsp_data[1] hold fall)
+     - 0.94 (trf_wr_data[422] early fall)
+   * - B, functional, TT
+     - 0.04
+     - 0.41
+     - 0.20 (l1_rsp_data[318] hold fall)
+     - 0.56 (l1_req_data[59] late fall)
+   * - B, functional, FF
+     - 0.04
+     - 0.55
+     - 0.14 (l1_req_mask[24] early fall)
+     - 0.62 (trf_wr_data[505] late fall)
+   * - B, shift, SS
+     - 0.10
+     - 0.89
+     - 0.21 (l1_rsp_data[1] hold fall)
+     - 0.94 (trf_wr_data[422] early fall)
+   * - B, shift, TT
+     - 0.05
+     - 0.41
+     - 0.20 (l1_rsp_data[318] hold fall)
+     - 0.55 (l1_req_data[59] late fall)
    * - B, shift, FF
-     - 0.11
-     - 0.58
-     - 0.19 (trf_rd_data[495] hold rise)
-     - 0.64 (ptw_req_vpn[4] late rise)
+     - 0.04
+     - 0.55
+     - 0.14 (l1_req_mask[24] early fall)
+     - 0.62 (trf_wr_data[505] late fall)
 
 At release 1.1 both revisions' functional views were optimistic on the setup of ``dsp_valid`` by
 up to 11.98 ps, and over every port revision A's was 8.36 ps pessimistic on the setup of

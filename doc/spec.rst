@@ -654,7 +654,8 @@ and a skew limit of 70 ps, and chooses each cell's size from them. The builder h
 it no room: with 20 ps it built trees of 1,000 to 1,900 buffers from placements that differed
 little, with leaves of a dozen flip-flops behind the clock gates. With 70 ps the builder reports
 room, and from release 1.2's placements it built 1,185 buffers in revision A (1,939 with 20 ps)
-and 799 in revision B (1,629), at a skew of 20 to 30 ps. The port registers stay within 30 ps of
+and 799 in revision B (1,629); sign-off reads a clock skew of 33.6 and 25.2 ps on release 1.3's
+layouts. The port registers stay within 30 ps of
 their edge's mean, which the flow's check holds. Trees built with every leaf
 fixed at a BUFx8 of at most 40 flip-flops came out deeper, with up to 90 ps more insertion delay,
 more buffers and less setup slack, so the builder's own choice stands (run record "Power and area

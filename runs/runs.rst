@@ -225,3 +225,21 @@ that changed the design or the flow are beside this table.
      - 0
      - revision B at 66.23% to 66.50%
      - Area after the floorplan
+   * - release 1.3, first run, both revisions with ``--release`` from a clean checkout, stopped
+     - c3757f7
+     - GDS, sign-off of revision A
+     - +42.9 (A) (records)
+     - +5.4 (A) (records)
+     - 0
+     - 0
+     - revision A failed electrical (381 ps of slew at two clock gates' scan enables)
+     - Release 1.3
+   * - release 1.3, both revisions with ``--release`` from a clean checkout, SIGNOFF PASS
+     - 92e994e
+     - GDS, sign-off, hand-off views
+     - +42.4 (A), +35.3 (B) (sign-off)
+     - +4.7 (A), +6.0 (B) (sign-off)
+     - 0 (425 (A) and 139 (B) entries in the congestion report)
+     - 0
+     - 14,156 (A), 14,073 (B) (sign-off); 90,682 (A), 89,684 (B) cells; 63.10% and 66.23% routed
+     - Release 1.3
