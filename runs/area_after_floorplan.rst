@@ -8,7 +8,9 @@ goes, why release 1.2 added more than release 1.1, and why the layout's hold sla
 than sign-off's, and gives the trials that followed. Area by class comes from each stage's DEF with
 ``scripts/area_classes.py``. Utilization is the flow report's figure, by the same formula. Trial
 layouts were built from release 1.2's placed databases (or from placement where the trial changes
-it) with the flow of commit 8dc92d8 and the settings named. Sign-off parasitics for the probes
+it) with the flow of commit 8dc92d8 and the settings named; the trials on C1 that change
+hold margins, ties, placement repair or slack spending ran from b6be937, which adds only report
+lines and the area script to it. Sign-off parasitics for the probes
 below were extracted from the routed DEF as sign-off's parasitics step does (OpenRCX with the
 platform's rules and sign-off's cut resistances); on release 1.2's revision B that gave sign-off's
 SPEF exactly, and timing on it matched sign-off's worst hold to 0.1 ps.

@@ -217,7 +217,7 @@ that changed the design or the flow are beside this table.
      - Area after the floorplan
    * - seven trials on C1 (scan_en tree, clock slew aim, setup margins, hold margin before routing,
        setup repair at placement, setup slack spent on area, macro tie cells), none kept
-     - 8dc92d8, flow changed
+     - 8dc92d8 and b6be937, flow changed
      - GDS (six), placement (one)
      - +11.9 to +38.5 (B, flow)
      - +8.5 to +8.6 (B, flow)
