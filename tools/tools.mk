@@ -12,7 +12,8 @@ LAYOUT_THREADS ?= 2
 export PLATFORM_DIR
 
 SYNTH_INPUTS = rtl/files.f $(shell cat rtl/files.f) constraints/tma_func.sdc tools/synth.tcl
-FLOW_COMMON = flow/stage.tcl flow/setup.tcl flow/settings/tma_$(REVISION).tcl constraints/tma_func.sdc tools/hold_repair.tcl
+FLOW_COMMON = flow/stage.tcl flow/setup.tcl flow/settings/tma_$(REVISION).tcl constraints/tma_func.sdc tools/hold_repair.tcl \
+  tools/setup_repair.tcl
 FLOORPLAN_STEPS = floorplan macros scan_swap pins pdn
 PLACE_STEPS = place
 
