@@ -13,7 +13,7 @@ report_stage 4_groute_unrepaired
 # repair on the global routes, in both modes at both corners
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_args
+repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_args {*}$route_setup_repair_args
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 
 # hold cells are weak, so their nets reach the slew limit once extracted

@@ -7,6 +7,7 @@ set result_dir [file dirname $output]
 source $flow_dir/setup.tcl
 source $::env(FLOW_SETTINGS)
 source $flow_dir/../tools/hold_repair.tcl
+source $flow_dir/../tools/setup_repair.tcl
 
 if {[file extension $input] eq ".v"} {
   read_verilog $input
