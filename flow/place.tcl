@@ -125,6 +125,75 @@ write_def $result_dir/tma_scan.def
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# the input budget's minimum of 0 counts from a register at the mean arrival, and early and late
+# derates on the two unshared clock paths leave each input register about 35 ps short of hold at
+# FF, so an input that feeds only flip-flop data inputs is buffered with a delay cell
+set delay_master [[ord::get_db] findMaster $input_delay_cell]
+set delay_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk scan_en rst_n}} continue
+  set buffer {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match input* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq {}} continue
+  set registers_only 1
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![string match SDFH* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "D"} {
+      set registers_only 0
+    }
+  }
+  if {$registers_only} {
+    $buffer swapMaster $delay_master
+    incr delay_buffers
+  }
+}
+puts "input ports buffered with a delay cell: $delay_buffers"
+
+# each macro's constant pins share one tie cell, kept from the repair, which would otherwise give
+# every pin a tie of its own (512 for the merge buffer's write masks)
+set macro_ties 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set constant_pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+        dict lappend constant_pins [[$other getInst] getName] $iterm
+      }
+    }
+  }
+  dict for {tie_name pins} $constant_pins {
+    set tie [$block findInst $tie_name]
+    set shared [[lindex $pins 0] getNet]
+    if {[llength [$shared getITerms]] - 1 > [llength $pins]} {
+      set copy [odb::dbInst_create $block [$tie getMaster] [$inst getName]_tie]
+      set shared [odb::dbNet_create $block [$inst getName]_constant]
+      foreach term [$tie getITerms] {
+        if {[$term isOutputSignal]} {
+          [$copy findITerm [[$term getMTerm] getName]] connect $shared
+        }
+      }
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $shared
+      }
+      set box [[lindex $pins [expr {[llength $pins] / 2}]] getBBox]
+      $copy setLocation [$box xMin] [$box yMin]
+      $copy setPlacementStatus PLACED
+    }
+    $shared setDoNotTouch 1
+    incr macro_ties
+  }
+}
+puts "macro tie nets kept: $macro_ties"
+
 repair_design
 
 # scan_en is held constant in both modes from here on, so the later repairs see no slew on its tree

@@ -43,6 +43,9 @@ set macro_stack_cuts 7
 
 # placement
 set setup_repair_args {}
+# input ports that feed only flip-flop data inputs are buffered with the largest delay cell, whose
+# 34 ps at FF is about what each input register lacks of hold
+set input_delay_cell HB4xp67_ASAP7_75t_R
 set place_density 0.70
 
 # spare cells for metal-only fixes: one group at every grid point clear of the macros' halos and

@@ -47,6 +47,9 @@ set macro_stack_cuts 7
 # placement; setup repair sizes and buffers but rebuilds no logic, which the frozen check of
 # the sign-off allows
 set setup_repair_args {-skip_pin_swap}
+# input ports that feed only flip-flop data inputs are buffered with the largest delay cell, whose
+# 34 ps at FF is about what each input register lacks of hold
+set input_delay_cell HB4xp67_ASAP7_75t_R
 set place_density 0.70
 
 # spare cells: the netlist brings revision A's groups, which are fixed at the points of the same
