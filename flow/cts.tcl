@@ -8,6 +8,9 @@ set_wire_rc -clock -layer M5
 # macro clock pins leave the clock net before the tree is built, because the tree builder would
 # put them on a tree of their own, clocked far earlier than the registers. Each macro is hung
 # instead on a buffer beside its clock pins, which the builder balances with the register tree.
+# The buffer and its net are kept as they are: the builder copied the buffer of every two-port
+# macro and put its read and write clocks on different leaves, which the specification forbids
+# because a read may meet a write of the same entry
 set clock_net [[$block findBTerm clk] getNet]
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -29,6 +32,8 @@ dict for {name pins} $macro_pins {
   set box [[lindex $pins 0] getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
   incr index
 }
 detailed_placement
@@ -36,6 +41,36 @@ puts "macro clock buffers: $index"
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -max_slew $clock_max_slew -apply_ndr none
+
+# clock schedule at the macros: the buffers of the macros that the settings name take their input
+# from the net above their leaf, so that these macros are clocked a tree stage earlier than the
+# registers. Each buffer keeps its place beside its macro and drives all of the macro's clock pins.
+set early 0
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_macro_* [$buffer getName]]} continue
+  set macro {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro [[$iterm getInst] getName]
+    }
+  }
+  if {![llength [lmap pattern $early_macros {expr {[string match $pattern $macro] ? 1 : [continue]}}]]} continue
+  set leaf {}
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq {} || ![string match BUF* [[$leaf getMaster] getName]]} {
+    error "no tree buffer drives [$buffer getName]"
+  }
+  $buffer setDoNotTouch 0
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  $buffer setDoNotTouch 1
+  incr early
+}
+puts "macro clock buffers a tree stage early: $early"
 
 # nets of the clock network, from the port through buffers, inverters and clock gates
 proc clock_nets {root} {

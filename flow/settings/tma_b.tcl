@@ -76,6 +76,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_max_skew 70
 set clock_max_slew 60
 set clock_macro_buffer BUFx16f_ASAP7_75t_L
+# the store buffer's macros are clocked a tree stage early, because their write inputs need 50 ps
+# of hold and have over 270 ps of setup slack at SS. The merge buffer stays balanced, since its read
+# address is revision B's worst setup path, and the TLB too, which put north port registers 23 ps
+# off their edge's mean when it was early
+set early_macros {u_slots.u_store_buffer.*}
 # default width with double spacing: the kit's wide widths are five times the default, and the
 # layout's extraction read them with far more capacitance and less resistance than sign-off's
 set trunk_width {M5 0.024 M6 0.032}
