@@ -54,3 +54,34 @@ model-variants: $(addprefix $(MODEL_DIR)/,$(VARIANTS))
 	    echo "variant $(name) found no error"; exit 1; \
 	  fi; \
 	  grep -q '$($(name)_expect)' $(MODEL_DIR)/$(name).log || exit 1;)
+
+SBY ?= sby
+COLLISION_SOURCES := $(wildcard rtl/*.sv rtl/macros/*.sv) $(wildcard formal/*.sv formal/*.sby)
+
+# name, sby file, task, expected status
+define collision_run
+	MODEL_DIR=$(MODEL_DIR) $(SBY) -f -d $(MODEL_DIR)/$(1) $(2) $(3) > $(MODEL_DIR)/$(1).log 2>&1 || true
+	@grep -h 'summary: .*\(failed\|Elapsed clock\)' $(MODEL_DIR)/$(1).log || true
+	@grep -qx '$(4)' <(cut -d' ' -f1 $(MODEL_DIR)/$(1)/status 2>/dev/null) || \
+	  { echo "$(1): expected $(4), got $$(cat $(MODEL_DIR)/$(1)/status 2>/dev/null)"; exit 1; }
+endef
+
+# a same-entry read and write in one cycle: the merge buffer has one, a stale piece-1 read of an
+# unsplit row in the cycle that row's line is written, so its check must find a trace
+.PHONY: collision collision-proof collision-variant
+collision: $(COLLISION_SOURCES) | $(MODEL_DIR)
+	$(call collision_run,merge_collision,formal/merge_collision.sby,,FAIL)
+	$(call collision_run,store_collision_bounded,formal/store_collision.sby,bounded,PASS)
+
+# the store staging buffer's unbounded proof, which has not finished within its time limit
+collision-proof: $(COLLISION_SOURCES) | $(MODEL_DIR)
+	$(call collision_run,store_collision,formal/store_collision.sby,prove,PASS)
+
+# a store piece may join a slot in its pick cycle once the guard is removed
+$(MODEL_DIR)/unguarded/tma_slots.sv: rtl/tma_slots.sv | $(MODEL_DIR)
+	mkdir -p $(dir $@)
+	sed -e 's/ && (slot_closed\[slot\] || pick_select\[slot\])/ \&\& slot_closed[slot]/' $< > $@
+	! cmp -s $< $@
+
+collision-variant: $(MODEL_DIR)/unguarded/tma_slots.sv $(COLLISION_SOURCES)
+	$(call collision_run,store_collision_unguarded,formal/store_collision.sby,unguarded,FAIL)
