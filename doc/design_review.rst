@@ -4,7 +4,10 @@ Design Review
 The architecture was reviewed against the requirements before design work began, again when
 the command scoreboard, fault order and slot count were changed, and once more after the first full
 pass of revision A to GDS (rows P1 to P4). The clock gating plan of release 1.1 was reviewed with the
-specification and the plan alone (rows G1 to G15). Each row gives a failing case that
+specification and the plan alone (rows G1 to G15). The clock schedule at the macros and the input
+port delay cells of release 1.4 were reviewed with the requirements, the specification and the
+change, and a revision B layout built with it (rows K2 to K7); row K1 is the hazard that the
+schedule opened, found by the collision check before the review. Each row gives a failing case that
 was shown on the plan, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument, model runs by their make target, and
 flow runs by their stage.
@@ -278,3 +281,50 @@ flow runs by their stage.
      - Minor
      - The table names each enable; the chains keep 1,457 or 1,458 flip-flops.
      - specification, "Scan and clock gating"
+   * - K1
+     - A read and a write of one merge buffer entry meet in one cycle, 38 cycles after power-up,
+       while the tree builder had copied every two-port macro's clock buffer and driven its read
+       and write clocks from different leaves, up to 6.5 ps apart with the write clock first.
+     - Serious
+     - The macro buffers and their nets are kept from the builder, and a two-port macro is only
+       ever moved as a whole. The merge buffer stays balanced; an early write clock alone was not
+       used.
+     - ``make collision``; run record "Release 1.4"
+   * - K2
+     - The specification gave 1,193 input delay cells, but placement's setup repair resized 161 of
+       them to buffers, and 101 input ports have a hold cell ahead of their port buffer.
+     - Minor
+     - The specification gives the counts as built (1,032 delay cells remain).
+     - run record "Release 1.4"
+   * - K3
+     - The specification said the ``scan_in`` ports keep BUFx2, but 8 of their 16 buffers are hold
+       cells, as at release 1.3.
+     - Minor
+     - Corrected: the other inputs get BUFx2, which the repairs may resize.
+     - run record "Release 1.4"
+   * - K4
+     - The specification said the early clock takes most hold buffers off the store buffer's
+       inputs; they fell from 375 to 241, and lanes 0 and 1, whose new input net leads the mean by
+       2 to 3 ps at FF, kept most of theirs.
+     - Minor
+     - The specification gives the counts. Moving those two lanes a stage higher was not tried.
+     - run record "Release 1.4"
+   * - K5
+     - The merge buffer's read address was called revision B's worst setup path; the worst is
+       ``dsp_valid`` into ``u_cmd.dsp_ready`` at 26.3 ps, and the read address follows at 32.4 ps.
+     - Minor
+     - Corrected in the specification and the settings.
+     - sign-off's five worst setup paths, run record "Release 1.4"
+   * - K6
+     - The read and write clock pins of a two-port macro still differ by the wire between them,
+       the write clock first by up to 0.6 ps at merge lane 5, and no check bounds that time.
+     - Minor
+     - The specification states the residual and that the model's old-data result depends on it.
+     - flow macro clock report, run record "Release 1.4"
+   * - K7
+     - The merge buffer's collision harness leaves out the rule that the L1 keeps the order of
+       requests to one line, so its trace may rest on an order that the L1 never gives.
+     - Minor
+     - The specification names the rules assumed. Keeping each macro's clocks together does not
+       rely on the trace.
+     - ``make collision``

@@ -321,6 +321,10 @@ Every port budget counts from the mean clock arrival at the block's registers, n
 The arrivals are those of the views of the release 1.3 run at 92e994e. The registers on port paths
 lie within 30 ps of the mean at every corner.
 
+Each port has a buffer inside the block. Inputs that feed only flip-flop data inputs have a delay
+cell (HB4xp67, 34 ps at FF) as that buffer, so that the block meets the budgets' hold minimum of 0
+on its own. The other inputs and all outputs have BUFx2.
+
 Views
 -----
 
@@ -335,7 +339,9 @@ Views
    * - View
      - Contents
    * - ``tma.gds``
-     - The routed layout merged with the cells and macros.
+     - The routed layout merged with the layouts of the standard cells. The 32 SRAM macros are
+       placed as cells of their names (``fakeram_32x46``, ``fakeregfile_64x64``) that hold no
+       shapes, because the kit has an abstract of them (LEF and Liberty) but no layout.
    * - ``tma.lef``
      - Signal pins on M4 to M7, obstructions on M1 to M8 open at the monitor's square (M1 to M4),
        riser (M5 to M7) and corridor (M8), and the M9 supply pins.
@@ -373,6 +379,12 @@ Views
      - ``scan_clk``, 10 ns
      - ``tma_shift_SS.lib``, ``tma_shift_TT.lib``, ``tma_shift_FF.lib``
      - ``tma_shift.sdc``
+
+The GDS merge reports the two SRAM cells as left without layout. Chip integration must supply the
+layouts of ``fakeram_32x46`` and ``fakeregfile_64x64`` and merge them by cell name before the
+chip's DRC and LVS. They must match the macros' LEF, whose pins all lie on M4 along one edge
+and whose obstructions cover M1 to M4. The block's own wires, vias and pins around the macros are
+complete in ``tma.gds``.
 
 The timing abstracts are used as follows.
 

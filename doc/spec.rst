@@ -478,7 +478,7 @@ The floorplan's figure leaves out all that the layout adds after placement, whic
 was 1,455 um\ :sup:`2` in revision B, so it cannot stand for the signed-off design. The flow report
 gives the figure for every stage, and the flow check fails revision B's final layout above 66.00%.
 Release 1.2's revision B read 62.82% at the floorplan and 67.85% routed (run record "Area after the
-floorplan").
+floorplan"), and release 1.4's reads 65.93% routed (run record "Release 1.4").
 
 The macros block M1 to M4, and M5 and M7 run vertically, so M6 is the only horizontal layer over a
 macro or the keep-out. The macros are therefore kept in compact arrays with channels running west
@@ -661,16 +661,64 @@ fixed at a BUFx8 of at most 40 flip-flops came out deeper, with up to 90 ps more
 more buffers and less setup slack, so the builder's own choice stands (run record "Power and area
 recovery").
 
+Each macro hangs on one BUFx16f beside its clock pins, which the builder balances with the registers
+and may neither copy nor resize, so a two-port macro's read and write clocks (``rclk``, ``wclk``)
+share one net, and only the wire between the two pins sets them apart, at most 0.7 ps on release
+1.4's revision B. Up to release 1.3 the builder copied the buffer of each of the 16 two-port macros
+and drove the two pins from different leaves, up to 6.5 ps apart and with the write clock first on
+some macros. That matters because a read and a write of the same entry can meet in the merge buffer.
+A bounded model check of the whole engine finds one 38 cycles after power-up, under the TMA
+Interface's rules on reset, command fields, walker and load responses and credits (sections Reset,
+Commands and Handshakes). It does not assume that the L1 keeps the order of requests to one line, so
+the trace may rest on a response order that the L1 never gives. In it the drain picks a fresh
+unsplit row in the cycle that its line is written, and reads the entry in the row's piece-1 field,
+which an unsplit row never writes. The bytes read then are the ones that the load aligner clears,
+but that has not been proved for every such read. The macros' model returns the old data, as
+Memories says, only when the read clock's edge comes no later than the write clock's, and no
+sign-off check bounds the time between the two pins. For the store buffer, no same-entry read and
+write was found within 16 cycles of reset, and the unbounded proof did not finish within its time
+limit, so its two clocks are kept together as well.
+
+The store buffer's eight macros are clocked one tree stage early. After the tree is built, each of
+their buffers takes its input from the net above the leaf that the builder gave it and keeps its
+place beside the macro, so the macro's read and write clocks move together. On release 1.4's
+revision B they arrive 2 to 19 ps before the registers' mean at FF and 12 to 36 ps before it at SS.
+Their write data, mask and address come from registers through at most one gate and need 50 ps of
+hold in the macro's model, more than the largest hold cell gives, while their setup slack at SS is
+over 300 ps (203 ps at the read inputs). The early clock took the hold buffers at these inputs from
+375 at release 1.3 to 241. Lanes 0 and 1, whose new input net leads the registers' mean by only 2 to
+3 ps at FF, kept most of theirs. The read data leave the macros earlier by the same amount, which
+adds setup slack on the staging read path and leaves over 139 ps of hold at its registers. The merge
+buffer stays balanced, because its read address is among revision B's worst setup paths (32.4 ps at
+SS in the layout, after an input port's 26.3 ps). An early write clock alone would separate the two
+clocks of a macro on which the same-entry read occurs, and was tried but not used (run record
+"Release 1.4"). The TLB's macros stay balanced too: clocked a stage early they saved a few hold
+buffers but moved north port registers 23 ps from their edge's mean, against a limit of 30 ps.
+
 Hold is repaired in the layout to 7.0 ps above the limit after the tree and on the global routes,
-and to 8.5 ps on the extracted wires after routing, at the slow and fast corners of both modes, and
+and to 9.5 ps on the extracted wires after routing, at the slow and fast corners of both modes, and
 only at the ends that miss that margin. The routed margin lies above the largest gap measured
-between the layout's timer and sign-off's parasitics at any end within 40 ps of the limit, 7.39 ps
-at a macro input of revision A on release 1.3's layouts (6.63 ps in revision B), and leaves room
-for the routed repair's own parasitics, which read up to 1.7 ps more hold slack than the final
-extraction (run record "Area after the floorplan"). The margin before routing only sets how much
-of the padding is done on estimated wires. With the wide trunks of release 1.2 the gap reached 15.0 ps,
-and the margin then had to be 12.5 and 14 ps. At SS the layout's timer reads on average 12 ps less
-setup slack than sign-off, and at most 3.7 ps more at any end.
+between the layout's timer and sign-off's parasitics at any end within 40 ps of the limit, 8.54 ps
+at a merge buffer write input of revision B on release 1.4's layouts (6.19 ps in revision A, and at
+most 7.03 ps at the early store buffer inputs), and the flow check holds the final hold slack to 8.6
+ps. On the largest, the path from the write register through one inverter and a long wire to the
+macro pin reads 9.2 ps slower on the layout's extraction than on sign-off's parasitics, and the
+clock paths agree within 0.7 ps. The margin before routing only sets how much of the padding is done
+on estimated wires. With the wide trunks of release 1.2 the gap reached 15.0 ps, and the margin then
+had to be 12.5 and 14 ps. At SS the layout's timer reads on average 12 ps less setup slack than
+sign-off, and at most 3.7 ps more at any end.
+
+The input ports that feed only flip-flop data inputs, 1,193 of them, get the delay cell HB4xp67
+(34 ps at FF with a light load) as their port buffer instead of BUFx2. Their budget's minimum of 0 counts from a
+register at the mean clock arrival, and the 5% early and late derates on the two clock paths, which
+share no cells that the budget can credit, leave each input register about 35 ps short of hold at
+FF. In revision B of release 1.3 these registers took 1,793 hold buffers (147 um\ :sup:`2`). The
+delay cell gives most of that time where the path starts, for 0.029 um\ :sup:`2` more than a BUFx2.
+Placement's setup repair resizes some of them to buffers again, and the hold repair pads a few
+ahead of their cell: on release 1.4's revision B, 1,032 delay cells remain and 101 input ports have
+a hold cell first. The other inputs get BUFx2, which the repairs may resize as well (8 of the 16
+``scan_in`` buffers are hold cells, as at release 1.3). Each macro's constant pins share one tie cell, which the repair may not split: the merge
+buffer's write masks had a tie for each of their 512 pins.
 
 Power
 -----
