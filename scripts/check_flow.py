@@ -9,7 +9,7 @@ from pathlib import Path
 PORT_SKEW_PS = 30.0
 # sign-off has read up to this much less slack than the flow's own extraction
 SETUP_GAP_PS = 8.0
-HOLD_GAP_PS = 7.4
+HOLD_GAP_PS = 8.6
 SLVT_SHARE_PCT = 28.0
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")

@@ -74,9 +74,9 @@ set clock_max_skew 70
 set clock_max_slew 60
 set clock_macro_buffer BUFx16f_ASAP7_75t_L
 # the store buffer's macros are clocked a tree stage early, because their write inputs need 50 ps
-# of hold and have over 270 ps of setup slack at SS. The merge buffer stays balanced, since its read
-# address is revision B's worst setup path, and the TLB too, which put north port registers 23 ps
-# off their edge's mean when it was early
+# of hold and have over 300 ps of setup slack at SS. The merge buffer stays balanced, since its read
+# address is among revision B's worst setup paths, and the TLB too, which put north port registers
+# 23 ps off their edge's mean when it was early
 set early_macros {u_slots.u_store_buffer.*}
 # default width with double spacing: the kit's wide widths are five times the default, and the
 # layout's extraction read them with far more capacitance and less resistance than sign-off's
@@ -91,7 +91,7 @@ set global_route_adjustment 0.25
 set route_setup_margin 15
 set slew_margin 10
 set routed_setup_margin 10
-# above the largest gap between this flow's final hold slack and sign-off's, 7.39 ps on release
-# 1.3's layouts, with room for the routed repair's own parasitics, which read up to 1.7 ps more
-# hold slack than the final extraction
-set routed_hold_margin 8.5
+# above the largest gap between this flow's final hold slack and sign-off's at any end within 40 ps
+# of the limit, 8.54 ps at a merge buffer write input of revision B on release 1.4's layouts (7.39
+# ps on release 1.3's), with about a picosecond of room
+set routed_hold_margin 9.5
