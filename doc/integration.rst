@@ -174,13 +174,13 @@ from the bumps to the block's pins within the rest of its budget.
    * - Block's own drop, revision B
      - 2.28% on VDD (14.4 mV), 1.86% on VSS (11.7 mV)
    * - Power at SS on the workload (estimate)
-     - revision A 266.8 mW, revision B 266.2 mW, of which 231.0 mW in the macros
+     - revision A 266.4 mW, revision B 265.7 mW, of which 231.0 mW in the macros
    * - Current at SS (estimate)
      - 423 mA on each rail (the larger power over 0.63 V)
 
 The power and current are estimates, because the SRAM macros' share comes from their typical
 view and their stated figures (1.5 mW for each 32x46 macro and 3 mW for each 64x64 macro). The
-drop and power figures are those of the release 1.3 run at 92e994e (run record "Release 1.3").
+drop and power figures are those of the release 1.4 run at 8ec3f7b (run record "Release 1.4").
 
 Clocks, scan and reset
 ----------------------
@@ -229,8 +229,8 @@ through every chain in simulation. The 44 spare flip-flops are on no chain.
 ``scan_en`` reaches the scan enable pins of every flip-flop and clock gate through a buffer tree.
 Each revision's ``tma_scan_enable.csv`` gives its insertion delay from the port to those pins and
 the slowest transition there, at SS (0.63 V, 100 C) on the routed layout's extraction, with the 5%
-late derate and the shift constraints' driver on the port (views of the release 1.3 run at
-92e994e):
+late derate and the shift constraints' driver on the port (views of the release 1.4 run at
+8ec3f7b):
 
 .. list-table::
    :header-rows: 1
@@ -241,13 +241,13 @@ late derate and the shift constraints' driver on the port (views of the release 
      - Insertion delay, clock gates
      - Slowest transition, flip-flops and clock gates
    * - Revision A
-     - 176.1 to 478.3 ps, mean 320.9 ps (23,324 pins)
-     - 250.9 to 403.6 ps, mean 329.9 ps (210 pins)
-     - 153.8 and 157.1 ps
+     - 177.6 to 474.3 ps, mean 323.9 ps (23,324 pins)
+     - 262.2 to 402.3 ps, mean 341.3 ps (210 pins)
+     - 158.7 and 165.9 ps
    * - Revision B
-     - 153.9 to 461.3 ps, mean 322.7 ps (23,324 pins)
-     - 232.0 to 404.1 ps, mean 317.1 ps (210 pins)
-     - 159.9 and 160.9 ps
+     - 147.5 to 409.8 ps, mean 312.3 ps (23,324 pins)
+     - 229.4 to 384.2 ps, mean 307.3 ps (210 pins)
+     - 162.5 and 158.3 ps
 
 The top must let ``scan_en`` settle over the slowest of these before the first capture or shift
 edge after it changes; the shift views carry its setup and hold at the block's pins.
@@ -310,15 +310,15 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - TT
      - FF
    * - Revision A
-     - 287.3 ps
-     - 220.4 ps
-     - 182.6 ps
+     - 293.1 ps
+     - 222.3 ps
+     - 182.1 ps
    * - Revision B
-     - 278.9 ps
-     - 213.5 ps
-     - 176.7 ps
+     - 281.5 ps
+     - 215.7 ps
+     - 178.7 ps
 
-The arrivals are those of the views of the release 1.3 run at 92e994e. The registers on port paths
+The arrivals are those of the views of the release 1.4 run at 8ec3f7b. The registers on port paths
 lie within 30 ps of the mean at every corner.
 
 Each port has a buffer inside the block. Inputs that feed only flip-flop data inputs have a delay
@@ -412,12 +412,12 @@ layer. It reads each Liberty file back in OpenSTA and times setup and hold of on
 to output of one output on each edge (and in shift mode those of ``scan_in[0]``, ``scan_en`` and
 ``scan_out[0]``), against the routed netlist with that corner's SPEF under the block's own
 constraints of that mode, at a 20 ps slew and a 5 fF load. An arc may be optimistic by 2 ps at
-most, which is well under the 8.5 ps of hold margin that the block is routed with, and pessimistic
+most, which is well under the 9.5 ps of hold margin that the block is routed with, and pessimistic
 by 1% of the period (8.33 ps) at most. For revision B the check also compares its pin table with
 revision A's.
 
-The figures below are from the views built and checked in the release checkout of 92e994e
-(run record "Release 1.3"). Every check passed in both revisions. The largest differences of the
+The figures below are from the views built and checked in the release checkout of 8ec3f7b
+(run record "Release 1.4"). Every check passed in both revisions. The largest differences of the
 model from the block, in ps, over the sampled arcs (``make handoff-check``; 28 arcs in the
 functional mode and 40 in shift) and over every port (``make handoff-check-all``; 10,268 arcs a
 view):
@@ -432,65 +432,65 @@ view):
      - Every port, optimistic
      - Every port, pessimistic
    * - A, functional, SS
-     - 0.07
-     - 0.83
-     - 0.29 (l1_rsp_data[298] hold rise)
-     - 0.95 (l1_req_data[211] early fall)
-   * - A, functional, TT
-     - 0.07
-     - 0.38
-     - 0.29 (l1_rsp_data[1] hold rise)
-     - 0.70 (l1_req_data[93] late rise)
-   * - A, functional, FF
-     - 0.13
-     - 0.50
-     - 0.16 (l1_rsp_data[35] hold rise)
-     - 0.64 (l1_req_data[119] late rise)
-   * - A, shift, SS
      - 0.08
-     - 0.83
-     - 0.29 (l1_rsp_data[298] hold rise)
-     - 0.95 (l1_req_data[211] early fall)
-   * - A, shift, TT
-     - 0.07
-     - 0.52
-     - 0.29 (l1_rsp_data[1] hold rise)
-     - 0.70 (l1_req_data[93] late rise)
-   * - A, shift, FF
-     - 0.13
-     - 0.50
-     - 0.16 (l1_rsp_data[35] hold rise)
-     - 0.64 (l1_req_data[119] late rise)
-   * - B, functional, SS
-     - 0.09
-     - 0.89
-     - 0.21 (l1_rsp_data[1] hold fall)
-     - 0.94 (trf_wr_data[422] early fall)
-   * - B, functional, TT
-     - 0.04
-     - 0.41
-     - 0.20 (l1_rsp_data[318] hold fall)
-     - 0.56 (l1_req_data[59] late fall)
-   * - B, functional, FF
-     - 0.04
-     - 0.55
-     - 0.14 (l1_req_mask[24] early fall)
-     - 0.62 (trf_wr_data[505] late fall)
-   * - B, shift, SS
-     - 0.10
-     - 0.89
-     - 0.21 (l1_rsp_data[1] hold fall)
-     - 0.94 (trf_wr_data[422] early fall)
-   * - B, shift, TT
+     - 0.81
+     - 0.43 (l1_rsp_data[100] hold rise)
+     - 0.92 (l1_req_data[0] early fall)
+   * - A, functional, TT
      - 0.05
-     - 0.41
-     - 0.20 (l1_rsp_data[318] hold fall)
-     - 0.55 (l1_req_data[59] late fall)
-   * - B, shift, FF
-     - 0.04
+     - 0.47
+     - 0.24 (l1_rsp_data[293] hold fall)
+     - 0.66 (l1_req_data[74] late rise)
+   * - A, functional, FF
+     - 0.06
+     - 0.56
+     - 0.18 (l1_rsp_data[118] hold fall)
+     - 0.60 (l1_req_data[243] late rise)
+   * - A, shift, SS
+     - 0.14
+     - 0.81
+     - 0.43 (l1_rsp_data[100] hold rise)
+     - 0.92 (l1_req_data[0] early fall)
+   * - A, shift, TT
+     - 0.05
+     - 0.47
+     - 0.24 (l1_rsp_data[293] hold fall)
+     - 0.66 (l1_req_data[74] late rise)
+   * - A, shift, FF
+     - 0.06
+     - 0.56
+     - 0.18 (l1_rsp_data[118] hold fall)
+     - 0.60 (l1_req_data[45] late rise)
+   * - B, functional, SS
+     - 0.11
+     - 0.82
+     - 0.19 (trf_rd_data[495] hold rise)
+     - 0.88 (ptw_req_vpn[4] early fall)
+   * - B, functional, TT
+     - 0.08
      - 0.55
-     - 0.14 (l1_req_mask[24] early fall)
-     - 0.62 (trf_wr_data[505] late fall)
+     - 0.17 (l1_rsp_data[313] hold fall)
+     - 0.56 (l1_req_data[24] late rise)
+   * - B, functional, FF
+     - 0.08
+     - 0.54
+     - 0.13 (l1_rsp_data[54] hold fall)
+     - 0.61 (l1_req_data[5] late rise)
+   * - B, shift, SS
+     - 0.11
+     - 0.82
+     - 0.19 (trf_rd_data[495] hold rise)
+     - 0.88 (ptw_req_vpn[4] early fall)
+   * - B, shift, TT
+     - 0.08
+     - 0.55
+     - 0.17 (l1_rsp_data[313] hold fall)
+     - 0.56 (l1_req_data[24] late rise)
+   * - B, shift, FF
+     - 0.08
+     - 0.54
+     - 0.13 (l1_rsp_data[54] hold fall)
+     - 0.62 (trf_wr_data[400] late fall)
 
 At release 1.1 both revisions' functional views were optimistic on the setup of ``dsp_valid`` by
 up to 11.98 ps, and over every port revision A's was 8.36 ps pessimistic on the setup of

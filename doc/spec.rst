@@ -708,17 +708,18 @@ on estimated wires. With the wide trunks of release 1.2 the gap reached 15.0 ps,
 had to be 12.5 and 14 ps. At SS the layout's timer reads on average 12 ps less setup slack than
 sign-off, and at most 3.7 ps more at any end.
 
-The input ports that feed only flip-flop data inputs, 1,193 of them, get the delay cell HB4xp67
-(34 ps at FF with a light load) as their port buffer instead of BUFx2. Their budget's minimum of 0 counts from a
-register at the mean clock arrival, and the 5% early and late derates on the two clock paths, which
-share no cells that the budget can credit, leave each input register about 35 ps short of hold at
-FF. In revision B of release 1.3 these registers took 1,793 hold buffers (147 um\ :sup:`2`). The
-delay cell gives most of that time where the path starts, for 0.029 um\ :sup:`2` more than a BUFx2.
-Placement's setup repair resizes some of them to buffers again, and the hold repair pads a few
-ahead of their cell: on release 1.4's revision B, 1,032 delay cells remain and 101 input ports have
-a hold cell first. The other inputs get BUFx2, which the repairs may resize as well (8 of the 16
-``scan_in`` buffers are hold cells, as at release 1.3). Each macro's constant pins share one tie cell, which the repair may not split: the merge
-buffer's write masks had a tie for each of their 512 pins.
+The input ports that feed only flip-flop data inputs, 1,193 of them, get the delay cell HB4xp67 (34
+ps at FF with a light load) as their port buffer instead of BUFx2. Their budget's minimum of 0
+counts from a register at the mean clock arrival, and the 5% early and late derates on the two clock
+paths, which share no cells that the budget can credit, leave each input register about 35 ps short
+of hold at FF. In revision B of release 1.3 these registers took 1,793 hold buffers (147
+um\ :sup:`2`). The delay cell gives most of that time where the path starts, for 0.029 um\ :sup:`2`
+more than a BUFx2. Placement's setup repair resizes some of them to buffers again, and the hold
+repair pads a few ahead of their cell: on release 1.4's revision B, 1,032 delay cells remain and 101
+input ports have a hold cell first. The other inputs get BUFx2, which the repairs may resize as well
+(8 of the 16 ``scan_in`` buffers are hold cells, as at release 1.3). Each macro's constant pins
+share one tie cell, which the repair may not split: the merge buffer's write masks had a tie for
+each of their 512 pins.
 
 Power
 -----

@@ -243,3 +243,42 @@ that changed the design or the flow are beside this table.
      - 0
      - 14,156 (A), 14,073 (B) (sign-off); 90,682 (A), 89,684 (B) cells; 63.10% and 66.23% routed
      - Release 1.3
+   * - release 1.4 trials on revision B: early write clocks (five forms), the tree builder's own
+       skew at the input registers, input register leaves a stage up, delay cells at the inputs
+       (four forms), store buffer and TLB macros a stage early; none kept as tried
+     - 9bb2eb6, flow changed
+     - routed (most), clock tree (two)
+     - +14.8 to +33.5 (B, flow)
+     - +8.5 to +8.7 (B, flow)
+     - 0
+     - 0
+     - revision B at 65.90% to 66.76%
+     - Release 1.4
+   * - release 1.4 trials on the tree step, four placements of revision B, leaves by slew and of
+       48 on BUFx12
+     - 9bb2eb6, settings changed
+     - clock tree
+     -
+     -
+     -
+     -
+     - 797 to 1,084 and 958 to 1,034 clock tree cells
+     - Release 1.4
+   * - release 1.4 trial, both revisions, the drain's row table in a placement region
+     - 9bb2eb6, flow changed
+     - detailed route
+     - -115.7 (A), -133.0 (B) at global route (flow)
+     -
+     - 5,776 (A) and 5,569 (B) entries in the congestion report
+     - 3,212 (A), 3,425 (B)
+     - revision B at 67.07%
+     - Release 1.4
+   * - release 1.4, both revisions with ``--release`` from a clean checkout, SIGNOFF PASS
+     - 8ec3f7b
+     - GDS, sign-off, hand-off views
+     - +45.2 (A), B_SETUP (B) (sign-off)
+     - +5.8 (A), B_HOLD (B) (sign-off)
+     - 0 (555 (A) and 151 (B) entries in the congestion report)
+     - 0
+     - 14,090 (A), 13,993 (B) (sign-off); A_CELLS (A), B_CELLS (B) cells; 62.89% and 65.96% routed
+     - Release 1.4
