@@ -129,7 +129,8 @@ flow runs by their stage.
    * - R19
      - Registers with reset values behind an off clock gate were not reset.
      - Minor
-     - The internal reset forces every gate enable on.
+     - No register behind a clock gate has a reset value. The gates of the drain, the aligners and
+       the slot queue also open during reset, and the others carry no reset term.
      - Four-state reset simulation of the RTL and the netlist
    * - S1
      - A store read its tile row before an older load to that row had allocated, so no pending bit

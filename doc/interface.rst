@@ -9,9 +9,12 @@ walker for the pages it misses, and sends 64-byte line requests to the L1 over a
 rows are written to the tile register file and store rows are read from it.
 
 All ports are synchronous to ``clk``. Every output is driven from a flip-flop, or from the AND of
-two flip-flops. Every input is registered before use, except the three ready inputs
-(``ptw_req_ready``, ``trf_wr_ready`` and ``trf_rd_ready``), which go straight to handshake
-logic. Addresses are 48-bit virtual and 52-bit physical, lines are 64 bytes and pages are 4 KiB.
+two flip-flops. Every input is registered before use, except six. The three ready inputs
+(``ptw_req_ready``, ``trf_wr_ready`` and ``trf_rd_ready``) go straight to handshake logic, and
+``dsp_valid`` goes straight to the accept that sets the context count and the next ``dsp_ready``.
+``ptw_rsp_valid`` is the enable of the walk response register's clock gate, and ``scan_en``
+drives the scan multiplexers and the test enable of every clock gate. Addresses are 48-bit
+virtual and 52-bit physical, lines are 64 bytes and pages are 4 KiB.
 ``SLOTS`` is the build parameter of the request-slot queue (8 by default, 8 to 56 accepted), and
 ``ENTRIES`` = ``SLOTS`` + 2 is the number of slot numbers in use.
 
@@ -242,14 +245,17 @@ withdrawn before it is accepted, when a fault kills the store row behind it (see
 flush). A read has no side effect, so the tile register file needs no rule for this case.
 
 ``dsp_ready`` is 1 while one of the eight command contexts is free. A context is held from
-acceptance to completion, so at most eight packets are in the engine.
+acceptance to completion, so at most eight packets are in the engine. ``dsp_ready`` is 1 again in
+the cycle of the completion that frees a context.
 
 The completion link has no ready. ``cpl_valid`` is 1 for exactly one cycle for each packet, and
 the other ``cpl_`` fields are valid in that cycle. Completions can come in consecutive cycles.
 
 The walker takes one request at a time. The engine raises ``ptw_req_valid`` only when no walk is
-outstanding, and a walk is outstanding from the accepting edge to the cycle in which
+outstanding, and a walk is outstanding from the accepting edge through the cycle in which
 ``ptw_rsp_valid`` is 1. The walker must answer every accepted request with exactly one response.
+A walk response can come in any cycle after the accepting edge, and a load response in any cycle
+after its request.
 
 The L1 request link is credit based. The engine counts credits, and the count is 0 after reset.
 A request uses one credit, and the L1 returns one credit for each buffer place that it frees. The
@@ -267,7 +273,8 @@ Commands
 A load or store command moves the tile rows r = ``start`` to ``rows`` - 1 of register ``treg``. A
 command with ``start`` >= ``rows`` moves nothing and completes done with an empty mask, unless it
 is flushed (see Faults and the flush). Row r has the virtual address A(r) = ``base`` + r *
-``stride`` modulo 2\ :sup:`48` and ``bytes`` bytes.
+``stride`` modulo 2\ :sup:`48` and ``bytes`` bytes. The byte addresses A(r) + i are also taken
+modulo 2\ :sup:`48`.
 
 * A load sets byte i of tile row r to memory byte A(r) + i for every i < ``bytes``, and to 0
   above.
@@ -280,8 +287,9 @@ address of piece 1 is the line boundary. A page crossing always falls on a line 
 piece lies in one page. Each piece becomes at most one line request, and pieces of several rows
 can share one request (see Ordering).
 
-Dispatch never sends ``rows`` outside 1 to 16 or ``bytes`` outside 1 to 64. The fields
-``rows``, ``bytes``, ``treg`` and ``start`` are ignored for configuration packets.
+Dispatch never sends ``rows`` outside 1 to 16 or ``bytes`` outside 1 to 64 in a load or store
+command. The fields ``rows``, ``bytes``, ``treg`` and ``start`` are ignored for configuration
+packets.
 
 Translation and permissions
 ---------------------------
@@ -290,12 +298,15 @@ The virtual page number is VA[47:12] and the physical address is {PPN, VA[11:0]}
 address on ``l1_req_addr`` is PA[51:6]. Translations are kept in a TLB of 256 entries and 4 ways.
 It has two banks chosen by VPN[0] and 32 sets in each bank chosen by VPN[5:1]. An entry is tagged
 with VPN[35:6] and the ASID, so a change of ASID needs no invalidation. Replacement is round robin
-in each set.
+in each set. An invalidation leaves each set's pointer in place, and a refill takes the pointer's
+way even when another way is invalid.
 
 A load needs ``perm[0]`` and a store needs ``perm[1]``. A piece without the permission takes a
 permission fault. An entry records whether its walk was requested for a store. A store that hits an
 entry whose walk was requested for a load treats it as a miss and walks again with
-``ptw_req_store`` = 1, and the refill replaces that entry. A load may use either kind of entry.
+``ptw_req_store`` = 1, and the refill replaces that entry. A store's refill takes the way of its
+page's load entry and leaves the pointer in place. When another refill has replaced that entry
+meanwhile, it takes the pointer's way like any other refill. A load may use either kind of entry.
 Walk faults are not cached, so the next access to that page walks again.
 
 Translation runs up to eight rows ahead of allocation with one walk outstanding. A missing piece
@@ -423,7 +434,7 @@ A configuration packet addresses a register with ``dsp_base[11:0]``. A write tak
      - ASID
      - read/write
      - 16-bit address space identifier in bits 15:0, used for every later translation and walk.
-       It resets to 0.
+       Bits 47:16 are ignored on a write and read as 0. It resets to 0.
    * - 0x008
      - TLB invalidate
      - write
@@ -555,15 +566,14 @@ Reset
 ``rst_n`` resets the whole engine, together with its L1 port and its walker, and the block has no
 other clock domain or reset. It is retimed by two flip-flops. Only control state is reset (valid
 bits, pointers, counters, state machines, the flush and the configuration registers). Data
-registers and the memories are not. Every clock gate is forced on while the internal reset is
-asserted, so registers behind a gate are reset too.
+registers and the memories are not. No register behind a clock gate has a reset value.
 
 Let k be the first rising edge at which ``rst_n`` is sampled 0.
 
 * ``dsp_ready`` and every valid output (``cpl_valid``, ``ptw_req_valid``, ``l1_req_valid``,
   ``trf_wr_valid`` and ``trf_rd_valid``) are 0 from edge k + 1 on.
 * A transfer completed at edge k + 1 or earlier may be lost with the rest of the engine's state.
-  No completion is sent for a packet accepted before the reset.
+  No completion is sent after edge k + 1 for a packet accepted at edge k + 1 or earlier.
 * Credits on ``l1_req_credit`` sampled at edges where ``rst_n`` is sampled 0 are lost. The L1,
   which is reset with the engine, returns its buffer depth as credits after reset.
 * No response to a request made before the reset arrives after it, on ``l1_rsp_valid`` or on
@@ -573,6 +583,6 @@ The minimum reset length is 8 cycles, that is ``rst_n`` sampled 0 at eight conse
 reset register of the engine takes its reset value at edge k + 2, and the remaining cycles cover
 the L1 and the walker.
 
-Let m be the first edge at which ``rst_n`` is sampled 1 again. ``dsp_ready`` can be 1 from edge
+Let m be the first edge at which ``rst_n`` is sampled 1 again. ``dsp_ready`` is 1 from edge
 m + 2, so the first packet can be accepted at edge m + 3. A credit sampled at edge m or later is
 counted.

@@ -478,7 +478,7 @@ The floorplan's figure leaves out all that the layout adds after placement, whic
 was 1,455 um\ :sup:`2` in revision B, so it cannot stand for the signed-off design. The flow report
 gives the figure for every stage, and the flow check fails revision B's final layout above 66.00%.
 Release 1.2's revision B read 62.82% at the floorplan and 67.85% routed (run record "Area after the
-floorplan"), and release 1.4's reads 65.93% routed (run record "Release 1.4").
+floorplan"), and release 1.4's reads 65.96% routed (run record "Release 1.4").
 
 The macros block M1 to M4, and M5 and M7 run vertically, so M6 is the only horizontal layer over a
 macro or the keep-out. The macros are therefore kept in compact arrays with channels running west
@@ -798,8 +798,8 @@ chain holds about 1,516, which is 15.2 us of shift at 100 MHz. The chain lengths
 
 Clock gates are ``tma_clock_gate`` wrappers of the kit's integrated clock gate, with the test
 enable on ``scan_en``, so that shift clocks every flip-flop. The gates of the drain, the aligners and
-the slot queue have the internal reset in their enable, so registers behind them take their reset
-values. SLVT cells are at most 28% of the cells.
+the slot queue also open while the internal reset is asserted, and the registers behind them have
+no reset value. SLVT cells are at most 28% of the cells.
 
 The registers in the table below hold their value in most cycles and are gated after release 1.0.
 At release 1.0 the flip-flop clock pins drew 22.6 mW at SS on the workload run, and three quarters
