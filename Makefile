@@ -8,6 +8,7 @@ SIGNOFF_FLAGS ?=
 include tools/tools.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/bench.mk
 include formal/model.mk
 
 .PHONY: test ci model-tests function early check-floorplan check-flow check-pins layout checks signoff handoff \

@@ -46,11 +46,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=slow_l1",
-      "+test=split",
+      "+test=slow_l1 +then=mixed_rate",
+      "+test=split +then=split_rate",
       "+test=coalesce",
-      "+test=faults",
-      "+test=tlb",
+      "+test=faults +then=walk_faults",
+      "+test=tlb +then=replacement",
       "+test=scoreboard",
       "+test=backpressure +seed=3",
       "+test=reset",

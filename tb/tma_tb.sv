@@ -40,6 +40,7 @@ module tma_tb;
 
   // run options
   string test_name;
+  string then_name;
   int seed_value;
   logic [63:0] seed;
   real period_ns;
@@ -1968,6 +1969,254 @@ module tma_tb;
     check_all("long reset");
   endtask
 
+  // a tile on one missing page walks it once, whether the walk answers good, without the
+  // permission or with a walk fault
+  task automatic run_walk_faults();
+    int latencies [6];
+    string kinds [3];
+    logic [35:0] vpn;
+    logic store;
+    int loads;
+    int stores;
+    int tiles;
+    int failed;
+    string command;
+    string label;
+
+    latencies = '{1, 2, 4, 8, 16, 30};
+    kinds = '{"walk fault", "permission fault", "good walk"};
+    walk_jitter = 0;
+    walk_ready = 100;
+    l1_round_trip = 8;
+    l1_jitter = 0;
+    vpn = 36'hC000;
+    tiles = 0;
+    failed = 0;
+
+    for (int i = 0; i < 6; i++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int op = 0; op < 2; op++)
+          for (int rows = 8; rows <= 16; rows++) begin
+            store = (op == 1);
+            command = store ? "store" : "load";
+            walk_latency = latencies[i];
+            label = $sformatf("%s of %0d rows, %s at walk latency %0d", command, rows, kinds[kind], latencies[i]);
+            if (kind == 0)
+              unmap_page(0, vpn);
+            else if (kind == 1)
+              set_perm(0, vpn, store ? 4'b0001 : 4'b0010);
+            send(tile_packet(store ? OP_STORE : OP_LOAD, page_base(vpn), 64, rows, 64, rows % 8));
+            if (kind == 2)
+              wait_idle();
+            else
+              clear_fault(label);
+
+            loads = walks_of(0, vpn, 1'b0);
+            stores = walks_of(0, vpn, 1'b1);
+            tiles++;
+            if (loads != (store ? 0 : 1) || stores != (store ? 1 : 0)) begin
+              failed++;
+              $display("walk_faults: %s: %0d load walks and %0d store walks", label, loads, stores);
+            end
+            restore_page(0, vpn);
+            vpn++;
+          end
+    $display("walk_faults: %0d of %0d tiles made other than one walk", failed, tiles);
+    if (failed != 0)
+      report_error($sformatf("%0d of %0d tiles on one missing page made other than one walk", failed, tiles));
+    check_all("walk faults");
+  endtask
+
+  // X and then a store to A, both on a full set whose pointer is at A's way: X's refill takes A's
+  // way and A's store refill takes B's, so X, A, C and D all stay in the TLB
+  task automatic run_replacement();
+    logic [35:0] page [5];
+    int order [4];
+    packet_t first;
+    packet_t second;
+    int trials;
+    int failed;
+    int walks_before;
+    int walked [5];
+    string command;
+    string label;
+
+    l1_round_trip = 8;
+    l1_jitter = 0;
+    walk_jitter = 0;
+    walk_ready = 100;
+    order = '{4, 0, 2, 3};
+    trials = 0;
+    failed = 0;
+
+    for (int latency = 1; latency <= 6; latency++)
+      for (int load_first = 0; load_first < 2; load_first++)
+        for (int gap = 0; gap < 12; gap++) begin
+          // A, B, C, D and X share VPN[5:0], so they fall in one set of one bank
+          for (int k = 0; k < 5; k++)
+            page[k] = 36'h1_0000 + 36'(trials * 320 + k * 64 + trials % 64);
+          command = load_first ? "load" : "store";
+          label = $sformatf("%s of X, then a store to A %0d cycles later, walk latency %0d", command, gap + 1, latency);
+          walk_latency = latency;
+          reset_engine(8);
+
+          // load walks fill ways in the order A, B, C, D
+          for (int k = 0; k < 4; k++) begin
+            send(load_packet(page_base(page[k]), 0, 1, 8, 0));
+            wait_idle();
+          end
+
+          first = tile_packet(load_first ? OP_LOAD : OP_STORE, page_base(page[4]) + 48'h40, 0, 1, 8, 1);
+          second = store_packet(page_base(page[0]) + 48'h80, 0, 1, 8, 2);
+          second.gap = 8'(gap);
+          send(first);
+          send(second);
+          wait_idle();
+          expect_walks(0, page[4], load_first ? 1 : 0, load_first ? 0 : 1, label);
+          expect_walks(0, page[0], 1, 1, label);
+
+          walks_before = total_walks;
+          for (int k = 0; k < 5; k++)
+            walked[k] = walks_of(0, page[k], 1'b0);
+          foreach (order[i]) begin
+            send(load_packet(page_base(page[order[i]]) + 48'hC0, 0, 1, 8, 3));
+            wait_idle();
+          end
+          trials++;
+          if (total_walks != walks_before) begin
+            failed++;
+            $display("replacement: %s: loads of X, A, C and D walked X %0d, A %0d, C %0d and D %0d times", label,
+                     walks_of(0, page[4], 1'b0) - walked[4], walks_of(0, page[0], 1'b0) - walked[0],
+                     walks_of(0, page[2], 1'b0) - walked[2], walks_of(0, page[3], 1'b0) - walked[3]);
+          end
+        end
+    $display("replacement: %0d of %0d trials walked again", failed, trials);
+    if (failed != 0)
+      report_error($sformatf("%0d of %0d trials: a load of X, A, C or D walked after the two refills", failed, trials));
+    check_all("replacement");
+  endtask
+
+  // 127 credits after a reset, and every page of the region walked for a store
+  task automatic rate_setup(logic [47:0] region, int pages);
+    l1_depth = 127;
+    l1_jitter = 0;
+    l1_gap = 0;
+    walk_latency = 4;
+    trf_write_ready = 100;
+    trf_read_ready = 100;
+    reset_engine(8);
+    for (int p = 0; p < pages; p++)
+      send(store_packet(region + 48'(p * 4096) + 48'hFC0, 0, 1, 8, 7));
+    wait_idle();
+  endtask
+
+  // requests in the 1000 cycles after the first 300 of the stream just queued
+  task automatic stream_rate(output int rate);
+    int unsigned first_edge;
+
+    wait_idle();
+    measuring = 1'b0;
+    rate = 0;
+    if (request_edges.size() == 0) begin
+      report_error("no request in the stream");
+      return;
+    end
+    first_edge = request_edges[0];
+    if (request_edges[request_edges.size() - 1] < first_edge + 1300)
+      report_error($sformatf("the stream ended %0d cycles after its first request, before the window closed",
+                             request_edges[request_edges.size() - 1] - first_edge));
+    foreach (request_edges[i])
+      if (request_edges[i] >= first_edge + 300 && request_edges[i] < first_edge + 1300)
+        rate++;
+  endtask
+
+  // 96 tiles of aligned rows, 1536 lines; stores between the loads when mixed
+  task automatic aligned_stream(logic [47:0] region, int round_trip, bit mixed, output int rate);
+    l1_round_trip = round_trip;
+    request_edges.delete();
+    measuring = 1'b1;
+    for (int i = 0; i < 96; i++)
+      if (mixed && i % 2 == 1)
+        send(store_packet(region + 48'(i * 1024), 64, 16, 64, 4 + (i / 2) % 4));
+      else
+        send(load_packet(region + 48'(i * 1024), 64, 16, 64, mixed ? (i / 2) % 4 : i % 8));
+    stream_rate(rate);
+  endtask
+
+  // 48 tiles whose rows all start at byte 32 of a line, 1536 lines
+  task automatic split_stream(logic [47:0] region, int round_trip, output int rate);
+    l1_round_trip = round_trip;
+    request_edges.delete();
+    measuring = 1'b1;
+    for (int i = 0; i < 48; i++)
+      send(load_packet(region + 48'(i * 2048 + 32), 128, 16, 64, i % 8));
+    stream_rate(rate);
+  endtask
+
+  // split rows at one line a cycle for every round trip up to SLOTS
+  task automatic run_split_rate();
+    logic [47:0] region;
+    int rate;
+
+    region = 48'h0000_0500_0000;
+    rate_setup(region, 24);
+    for (int trip = 1; trip <= slots; trip++) begin
+      split_stream(region, trip, rate);
+      $display("split_rate: round trip %0d, %0d lines per 1000 cycles", trip, rate);
+      if (rate < 990)
+        report_error($sformatf("split rows: %0d lines per 1000 cycles at a round trip of %0d, below 990", rate, trip));
+    end
+    check_all("split rate");
+  endtask
+
+  // load tiles after store tiles at one line a cycle for every round trip up to SLOTS
+  task automatic run_mixed_rate();
+    logic [47:0] region;
+    int rate;
+
+    region = 48'h0000_0520_0000;
+    rate_setup(region, 24);
+    for (int trip = 1; trip <= slots; trip++) begin
+      aligned_stream(region, trip, 1'b1, rate);
+      $display("mixed_rate: round trip %0d, %0d lines per 1000 cycles", trip, rate);
+      if (rate < 990)
+        report_error($sformatf("loads and stores: %0d lines per 1000 cycles at a round trip of %0d, below 990",
+                               rate, trip));
+    end
+    check_all("mixed rate");
+  endtask
+
+  // the top of the slot range, where the merge entries and the drain's row table are sized for
+  // round trips up to SLOTS; the run refuses any other build
+  task automatic run_largest();
+    logic [47:0] region;
+    int rate;
+    int target;
+
+    if (slots != 56) begin
+      report_error($sformatf("largest: the run needs the 56-slot build, and this build has %0d slots", slots));
+      return;
+    end
+    region = 48'h0000_0540_0000;
+    rate_setup(region, 24);
+    for (int trip = slots - 2; trip <= slots + 1; trip++) begin
+      aligned_stream(region, trip, 1'b0, rate);
+      target = expected_rate(trip);
+      $display("largest: load tiles at a round trip of %0d, %0d lines per 1000 cycles, expected %0d", trip, rate,
+               target);
+      if (trip <= slots && rate < 990)
+        report_error($sformatf("load tiles: %0d lines per 1000 cycles at a round trip of %0d, below 990", rate, trip));
+      if (trip > slots && real'(rate) < real'(target) * 0.98)
+        report_error($sformatf("load tiles: %0d lines per 1000 cycles at a round trip of %0d, over 2%% below %0d",
+                               rate, trip, target));
+    end
+    split_stream(region, slots, rate);
+    $display("largest: split rows at a round trip of %0d, %0d lines per 1000 cycles", slots, rate);
+    if (rate < 990)
+      report_error($sformatf("split rows: %0d lines per 1000 cycles at a round trip of %0d, below 990", rate, slots));
+    check_all("largest");
+  endtask
+
   // replay of the reference model's cases
   logic [511:0] case_words [0:8191];
   logic [63:0] case_index [0:0];
@@ -2112,6 +2361,29 @@ module tma_tb;
     page_table.delete();
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "slow_l1": run_slow_l1();
+      "split": run_split();
+      "coalesce": run_coalesce();
+      "faults": run_faults();
+      "tlb": run_tlb();
+      "scoreboard": run_scoreboard();
+      "backpressure": run_random(1);
+      "reset": run_reset();
+      "config": run_config();
+      "model": run_model();
+      "random": run_random(0);
+      "walk_faults": run_walk_faults();
+      "replacement": run_replacement();
+      "split_rate": run_split_rate();
+      "mixed_rate": run_mixed_rate();
+      "largest": run_largest();
+      default: report_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     seed_value = 1;
     void'($value$plusargs("seed=%d", seed_value));
@@ -2132,21 +2404,15 @@ module tma_tb;
     read_identification();
     $display("SLOTS %0d", slots);
 
-    case (test_name)
-      "workload": run_workload();
-      "slow_l1": run_slow_l1();
-      "split": run_split();
-      "coalesce": run_coalesce();
-      "faults": run_faults();
-      "tlb": run_tlb();
-      "scoreboard": run_scoreboard();
-      "backpressure": run_random(1);
-      "reset": run_reset();
-      "config": run_config();
-      "model": run_model();
-      "random": run_random(0);
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // a second test in the same run, after a reset of the engine
+    if ($value$plusargs("then=%s", then_name)) begin
+      check_all(test_name);
+      $display("run %s", then_name);
+      reset_engine(8);
+      run_test(then_name);
+    end
 
     check_all("end of run");
     $display("lines %0d, walks %0d, completions %0d, cycles %0d", lines_total, total_walks, completed_count, now);
