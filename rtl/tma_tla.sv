@@ -405,6 +405,23 @@ module tma_tla (
   assign answer_allowed_store = ~response_fault & response_perm[1];
   assign answer_compatible = ptw_req_store | ~lookup_store;
 
+  // refill in the cycle of the lookup or the one before, which its read did not see
+  logic        refill_unseen;
+  logic        lookup_set_match [2];
+  logic [3:0]  lookup_way_taken [2];
+
+  assign refill_unseen = answer_live & ~response_fault;
+  assign lookup_set_match[0] = lookup_vpn[5:0] == ptw_req_vpn[5:0];
+  assign lookup_set_match[1] = lookup_vpn[5:0] == walk_vpn_before[5:0];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int w = 0; w < 4; w++) begin
+        lookup_way_taken[p][w] = refill_unseen & lookup_set_match[p] & (walk_way == w[1:0]);
+      end
+    end
+  end
+
   logic [2:0]  lookup_state [2];
   logic [39:0] lookup_ppn [2];
   logic [1:0]  lookup_cause [2];
@@ -423,6 +440,7 @@ module tma_tla (
       logic        allowed;
       logic        take_answer;
       logic        answer_allowed;
+      logic        hit_taken;
       bank = lookup_vpn[0] ^ p[0];
       hit = bank_hit[bank];
       page = bank_entry[bank][45:6];
@@ -432,6 +450,7 @@ module tma_tla (
       usable = hit & (~lookup_store | store_walked);
       allowed = lookup_store ? write_ok : read_ok;
       take_answer = answer_live & lookup_match[p] & answer_compatible;
+      hit_taken = |(way_hit[bank] & lookup_way_taken[p]);
       answer_allowed = lookup_store ? answer_allowed_store : answer_allowed_load;
       if (usable) begin
         lookup_state[p] = allowed ? DONE : FAULT;
@@ -454,7 +473,7 @@ module tma_tla (
         lookup_replace[p] = 1'b1;
         lookup_replace_way[p] = walk_way;
       end else begin
-        lookup_replace[p] = hit & lookup_store & ~store_walked;
+        lookup_replace[p] = hit & lookup_store & ~store_walked & ~hit_taken;
         lookup_replace_way[p] = bank_way[bank];
       end
     end
@@ -517,11 +536,14 @@ module tma_tla (
   // piece states
   logic [7:0] match_vpn;
   logic [7:0] match_before;
+  logic [1:0] piece_way_taken [8];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       match_vpn[i] = entry_va[i][47:12] == ptw_req_vpn;
       match_before[i] = entry_va[i][47:12] == walk_vpn_before;
+      piece_way_taken[i][0] = (entry_va[i][17:12] == ptw_req_vpn[5:0]) & (piece_replace_way[i][0] == walk_way);
+      piece_way_taken[i][1] = (entry_va[i][17:12] == walk_vpn_before[5:0]) & (piece_replace_way[i][1] == walk_way);
     end
   end
 
@@ -561,6 +583,9 @@ module tma_tla (
           end
         end else if ((piece_state[i][p] == NEED) & same_page & compatible & walk_pending) begin
           piece_state[i][p] <= WAIT;
+        end else if (refill_start & piece_way_taken[i][p]) begin
+          // another page now holds the recorded way, so the store refills by round robin
+          piece_replace[i][p] <= 1'b0;
         end
       end
     end
@@ -598,14 +623,20 @@ module tma_tla (
 
   // oldest piece needing a walk
   logic [7:0] entry_need;
+  logic [7:0] entry_fault;
+  logic [7:0] entry_behind;
+  logic [7:0] behind_next;
   logic [7:0] entry_complete;
+  logic       fault_before;
+  logic       fault_sent;
   logic       need_found;
   logic [2:0] need_entry;
   logic       need_piece;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      entry_need[i] = entry_valid[i] & ((piece_state[i][0] == NEED) | (piece_state[i][1] == NEED));
+      entry_need[i] = entry_valid[i] & ~entry_behind[i] & ((piece_state[i][0] == NEED) | (piece_state[i][1] == NEED));
+      entry_fault[i] = entry_valid[i] & ((piece_state[i][0] == FAULT) | (piece_state[i][1] == FAULT));
       entry_complete[i] = ((piece_state[i][0] == DONE) | (piece_state[i][0] == FAULT)) & ((piece_state[i][1] == DONE) | (piece_state[i][1] == FAULT));
     end
     need_found = 1'b0;
@@ -621,13 +652,40 @@ module tma_tla (
     need_piece = piece_state[need_entry][0] != NEED;
   end
 
+  // rows behind a faulted row
+  always_comb begin
+    behind_next = '0;
+    fault_before = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] candidate;
+      candidate = head + k[2:0];
+      behind_next[candidate] = fault_before;
+      fault_before = fault_before | entry_fault[candidate];
+    end
+  end
+
+  // no row behind a faulted row starts a walk, because the kill of that row empties the queue.
+  // the mask is a cycle late: a row behind a lookup fault is looked up after it, and a walk
+  // answer holds the pick for two cycles.
+  always_ff @(posedge clk) begin
+    if (rst | kill) begin
+      entry_behind <= '0;
+      fault_sent <= 1'b0;
+    end else begin
+      entry_behind <= behind_next;
+      if (pop & entry_fault[head]) begin
+        fault_sent <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | kill) begin
       pick_valid <= 1'b0;
     end else if (pick_valid) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= need_found & ~walk_pending & ~answer_live;
+      pick_valid <= need_found & ~walk_pending & ~answer_live & ~fault_sent;
     end
     pick_piece <= need_piece;
     pick_vpn <= entry_va[need_entry][47:12];
