@@ -198,6 +198,8 @@ module tma #(
   logic [5:0]   merge_write_entry;
   logic [511:0] merge_write_data;
   logic         row_room;
+  logic [5:0]   landing0_entry;
+  logic [5:0]   landing1_entry;
   logic         release0_valid;
   logic [5:0]   release0_entry;
   logic         release1_valid;
@@ -471,6 +473,8 @@ module tma #(
     .merge_write_entry (merge_write_entry),
     .merge_write_data  (merge_write_data),
     .row_room          (row_room),
+    .landing0_entry    (landing0_entry),
+    .landing1_entry    (landing1_entry),
     .release0_valid    (release0_valid),
     .release0_entry    (release0_entry),
     .release1_valid    (release1_valid),
@@ -500,6 +504,8 @@ module tma #(
     .merge_write_entry (merge_write_entry),
     .merge_write_data  (merge_write_data),
     .row_room          (row_room),
+    .landing0_entry    (landing0_entry),
+    .landing1_entry    (landing1_entry),
     .release0_valid    (release0_valid),
     .release0_entry    (release0_entry),
     .release1_valid    (release1_valid),

@@ -21,6 +21,8 @@ module tma_drain (
   input  logic [5:0]   merge_write_entry,
   input  logic [511:0] merge_write_data,
   output logic         row_room,
+  output logic [5:0]   landing0_entry,
+  output logic [5:0]   landing1_entry,
   output logic         release0_valid,
   output logic [5:0]   release0_entry,
   output logic         release1_valid,
@@ -64,6 +66,7 @@ module tma_drain (
   logic [6:0]   tail_next;
   logic         tail_advance;
   logic [6:0]   rows_held;
+  logic         head_leaving;
   logic         room_if_advance;
   logic         room_if_stay;
   logic [63:0]  older;
@@ -135,6 +138,8 @@ module tma_drain (
   logic [3:0]   align_row;
   logic [5:0]   stage1_row;
   logic [5:0]   stage2_row;
+  logic [5:0]   stage2_merge0;
+  logic [5:0]   stage2_merge1;
   logic         land;
   logic         bounce;
   logic         accept;
@@ -143,7 +148,8 @@ module tma_drain (
   logic [2:0]   output_treg_n;
   logic [3:0]   output_row_n;
   (* dont_touch *) logic output_valid;
-  logic [5:0]   output_row;
+  logic [2:0]   output_ctx;
+  logic [3:0]   output_index;
   (* dont_touch *) logic done_valid;
   logic [5:0]   done_row;
 
@@ -249,7 +255,10 @@ module tma_drain (
   end
 
   // head and tail
-  assign head_advance = head != tail && !row_valid[head[5:0]];
+  // the head passes a row in the cycle its release is registered, a cycle before the row reads
+  // invalid, so that a full table takes a new row a cycle sooner
+  assign head_leaving = done_valid && done_row == head[5:0];
+  assign head_advance = head != tail && (!row_valid[head[5:0]] || head_leaving);
   assign tail_advance = piece_valid && piece_first;
   assign head_next = head + 7'(head_advance);
   assign tail_next = tail + 7'(tail_advance);
@@ -447,10 +456,17 @@ module tma_drain (
     .out_row     (align_row)
   );
 
+  // the merge entries of the row in the last aligner stage are read a stage early, so that the
+  // slots can look up their references in the cycle the row lands
   always_ff @(posedge clk) begin
     stage1_row <= first_row;
     stage2_row <= stage1_row;
+    stage2_merge0 <= row_merge0[stage1_row];
+    stage2_merge1 <= row_merge1[stage1_row];
   end
+
+  assign landing0_entry = stage2_merge0;
+  assign landing1_entry = stage2_merge1;
 
   // output register; a result that finds it full goes back to the table
   assign accept = output_valid && trf_wr_ready;
@@ -464,7 +480,8 @@ module tma_drain (
       output_data_n <= ~align_data;
       output_treg_n <= ~align_treg;
       output_row_n <= ~align_row;
-      output_row <= stage2_row;
+      output_ctx <= row_ctx[stage2_row];
+      output_index <= row_index[stage2_row];
     end
   end
 
@@ -484,7 +501,9 @@ module tma_drain (
     end
   end
 
-  // finish event and merge entry release
+  // release at the output register
+  // a row that lands in the output register never goes back to the table, so its table row and
+  // merge entries are released then, and its finish event waits for the write to be accepted
   always_ff @(posedge clk) begin
     if (rst) begin
       load_done_valid <= 1'b0;
@@ -493,19 +512,24 @@ module tma_drain (
       release1_valid <= 1'b0;
     end else begin
       load_done_valid <= accept;
-      done_valid <= accept;
-      release0_valid <= accept;
-      release1_valid <= accept && row_split[output_row];
+      done_valid <= land;
+      release0_valid <= land;
+      release1_valid <= land && row_split[stage2_row];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land) begin
+      done_row <= stage2_row;
+      release0_entry <= stage2_merge0;
+      release1_entry <= stage2_merge1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      load_done_ctx <= row_ctx[output_row];
-      load_done_index <= row_index[output_row];
-      done_row <= output_row;
-      release0_entry <= row_merge0[output_row];
-      release1_entry <= row_merge1[output_row];
+      load_done_ctx <= output_ctx;
+      load_done_index <= output_index;
     end
   end
 

@@ -51,6 +51,8 @@ module tma_slots #(
   output logic [5:0]   merge_write_entry,
   output logic [511:0] merge_write_data,
   input  logic         row_room,
+  input  logic [5:0]   landing0_entry,
+  input  logic [5:0]   landing1_entry,
   input  logic         release0_valid,
   input  logic [5:0]   release0_entry,
   input  logic         release1_valid,
@@ -104,11 +106,15 @@ module tma_slots #(
   logic [5:0]         join_slot;
   logic [5:0]         join_merge;
   logic [6:0]         join_sequence;
+  logic               slot_open;
   logic               enough;
   logic               go;
   logic               allocate;
   logic               last_piece;
+  logic               issue_idle;
   logic               fast;
+  logic               store_sent;
+  logic [5:0]         sent_slot;
   logic [5:0]         new_slot;
   logic               bypass;
 
@@ -118,6 +124,7 @@ module tma_slots #(
   logic [6:0]         free_count;
   logic               free_push_response;
   logic               free_push_store;
+  logic [5:0]         freed_store_slot;
   logic               free_pop;
 
   logic [5:0]         merge_list [64];
@@ -125,6 +132,15 @@ module tma_slots #(
   logic [5:0]         merge_write;
   logic [6:0]         merge_count;
   logic [6:0]         merge_references [64];
+  logic [6:0]         merge_references_next [64];
+  logic [63:0]        merge_single;
+  logic               release0_last;
+  logic               release1_last;
+  logic               merge_return0;
+  logic               merge_return1;
+  logic               merge_open;
+  logic               merge_bypass;
+  logic [5:0]         new_merge;
   logic               merge_push0;
   logic               merge_push1;
   logic               merge_pop;
@@ -216,10 +232,13 @@ module tma_slots #(
   end
 
   // allocation stage
+  // each piece checks its own slot and merge entry, so piece 1 of a split row may wait a cycle;
+  // it waits only on older slots and entries, which all free without it
   assign bypass = response_valid_q;
-  assign enough = (stage_split ? (free_count >= 7'd2 || (free_count == 7'd1 && bypass)) : (free_count != 7'd0 || bypass))
-                  && (stage_store ? done_count <= 5'(DONE_DEPTH - 2) : (row_room && merge_count >= (stage_split ? 7'd2 : 7'd1)));
-  assign go = stage_valid && (stage_second || enough);
+  assign slot_open = free_count != 7'd0 || bypass;
+  assign enough = slot_open && (stage_store ? (stage_second || done_count <= 5'(DONE_DEPTH - 2))
+                                            : (merge_open && (stage_second || row_room)));
+  assign go = stage_valid && enough;
   assign last_piece = stage_second || !stage_split;
   assign al_ready = !rst && (!stage_valid || (go && last_piece));
   assign take = al_valid && al_ready;
@@ -336,7 +355,7 @@ module tma_slots #(
 
     always_ff @(posedge line_clk) begin
       line <= compare_line;
-      merge <= merge_list[merge_read];
+      merge <= new_merge;
       order <= allocation_sequence;
     end
 
@@ -359,9 +378,9 @@ module tma_slots #(
         slot_valid[slot] <= 1'b1;
         slot_store[slot] <= stage_store;
         slot_youngest[slot] <= 1'b1;
-        slot_closed[slot] <= 1'b0;
+        slot_closed[slot] <= stage_store && issue_idle;
       end else begin
-        if (response_select[slot] || (first_valid && first_store && first_slot == 6'(slot))) begin
+        if (response_select[slot] || (free_push_store && freed_store_slot == 6'(slot))) begin
           slot_valid[slot] <= 1'b0;
         end
         if (allocate && line_match[slot]) begin
@@ -376,7 +395,8 @@ module tma_slots #(
 
   // free slots, two pushes a cycle
   assign free_push_response = response_valid_q && !(allocate && free_count == 7'd0);
-  assign free_push_store = first_valid && first_store;
+  assign free_push_store = (first_valid && first_store) || store_sent;
+  assign freed_store_slot = store_sent ? sent_slot : first_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -391,7 +411,7 @@ module tma_slots #(
         free_list[free_write] <= response_slot_q;
       end
       if (free_push_store) begin
-        free_list[free_write + 6'(free_push_response)] <= first_slot;
+        free_list[free_write + 6'(free_push_response)] <= freed_store_slot;
       end
       free_write <= free_write + 6'(free_push_response) + 6'(free_push_store);
       free_read <= free_read + 6'(free_pop);
@@ -400,11 +420,31 @@ module tma_slots #(
   end
 
   // merge entries, freed when the last piece on them drains
-  assign merge_pop = allocate && !stage_store;
-  assign merge_push0 = release0_valid && merge_references[release0_entry] == 7'd1
-                       && !(piece_valid && piece_merge == release0_entry);
-  assign merge_push1 = release1_valid && merge_references[release1_entry] == 7'd1
-                       && !(piece_valid && piece_merge == release1_entry);
+  always_comb begin
+    for (int entry = 0; entry < 64; entry++) begin
+      merge_references_next[entry] = merge_references[entry]
+                                     + 7'(piece_valid && piece_merge == 6'(entry))
+                                     - 7'(release0_valid && release0_entry == 6'(entry))
+                                     - 7'(release1_valid && release1_entry == 6'(entry));
+      merge_single[entry] = merge_references_next[entry] == 7'd1;
+    end
+  end
+
+  // the references of a landing row's entries are looked up as it lands, so that its release
+  // comes with registered flags and can go straight to the allocation stage, as a response's slot does
+  always_ff @(posedge clk) begin
+    release0_last <= merge_single[landing0_entry];
+    release1_last <= merge_single[landing1_entry];
+  end
+
+  assign merge_return0 = release0_valid && release0_last;
+  assign merge_return1 = release1_valid && release1_last;
+  assign merge_open = merge_count != 7'd0 || merge_return0 || merge_return1;
+  assign new_merge = merge_count != 7'd0 ? merge_list[merge_read] : (merge_return0 ? release0_entry : release1_entry);
+  assign merge_bypass = allocate && !stage_store && merge_count == 7'd0;
+  assign merge_pop = allocate && !stage_store && merge_count != 7'd0;
+  assign merge_push0 = merge_return0 && !merge_bypass;
+  assign merge_push1 = merge_return1 && !(merge_bypass && !merge_return0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -425,12 +465,7 @@ module tma_slots #(
       merge_write <= merge_write + 6'(merge_push0) + 6'(merge_push1);
       merge_read <= merge_read + 6'(merge_pop);
       merge_count <= merge_count + 7'(merge_push0) + 7'(merge_push1) - 7'(merge_pop);
-      for (int entry = 0; entry < 64; entry++) begin
-        merge_references[entry] <= merge_references[entry]
-                                   + 7'(piece_valid && piece_merge == 6'(entry))
-                                   - 7'(release0_valid && release0_entry == 6'(entry))
-                                   - 7'(release1_valid && release1_entry == 6'(entry));
-      end
+      merge_references <= merge_references_next;
     end
   end
 
@@ -457,7 +492,7 @@ module tma_slots #(
       piece_bytes <= stage_bytes;
       piece_split <= stage_split;
       piece_slot <= joining ? join_slot : new_slot;
-      piece_merge <= joining ? join_merge : merge_list[merge_read];
+      piece_merge <= joining ? join_merge : new_merge;
       piece_arrived <= join_arrived;
       piece_sequence <= joining ? join_sequence : allocation_sequence;
     end
@@ -483,7 +518,7 @@ module tma_slots #(
     if (rst) begin
       staging_write_valid <= 1'b0;
     end else begin
-      staging_write_valid <= go && stage_store;
+      staging_write_valid <= go && stage_store && !fast;
     end
   end
 
@@ -499,7 +534,10 @@ module tma_slots #(
   );
 
   // issue queue in allocation order
-  assign fast = allocate && !stage_store && issue_count == 7'd0 && !first_valid && !second_valid && credits != 7'd0;
+  // a new slot goes straight to the request register when nothing older waits to issue; a store
+  // sent that way takes its data and mask from the allocation stage and is closed to joins at once
+  assign issue_idle = issue_count == 7'd0 && !first_valid && !second_valid && credits != 7'd0;
+  assign fast = allocate && issue_idle;
   assign issue_push = allocate && !fast;
   assign pick = issue_count != 7'd0 && credits != 7'd0;
 
@@ -558,11 +596,27 @@ module tma_slots #(
     end
   end
 
+  // the head slot's kind is taken with it, so that the store free and the staging read start
+  // from registers; a picked slot is queued and live, so its kind cannot change under it
   always_ff @(posedge clk) begin
     first_slot <= issue_head;
+    first_store <= slot_store[issue_head];
   end
 
-  assign first_store = slot_store[first_slot];
+  // a store sent from the allocation stage frees its slot in the next cycle, in which the staging
+  // read stage is empty, so the two store frees never meet
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_sent <= 1'b0;
+    end else begin
+      store_sent <= fast && stage_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_slot <= new_slot;
+  end
+
   assign second_enable = first_valid | rst;
 
   tma_clock_gate u_second_gate (
@@ -581,7 +635,7 @@ module tma_slots #(
 
   // request register
   assign request_load = second_valid || fast;
-  assign request_enable = second_valid | (stage_valid & !stage_store) | rst;
+  assign request_enable = second_valid | (stage_valid & issue_idle) | rst;
 
   tma_clock_gate u_request_gate (
     .clk         (clk),
@@ -591,13 +645,18 @@ module tma_slots #(
   );
 
   always_ff @(posedge request_clk) begin
-    l1_req_data <= (second_valid && second_store) ? staging_data : 512'd0;
-    l1_req_mask <= second_valid ? second_mask : {64{1'b1}};
+    if (second_valid) begin
+      l1_req_data <= second_store ? staging_data : 512'd0;
+      l1_req_mask <= second_mask;
+    end else begin
+      l1_req_data <= stage_store ? stage_data : 512'd0;
+      l1_req_mask <= stage_store ? compare_mask : {64{1'b1}};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      l1_req_store <= second_valid && second_store;
+      l1_req_store <= second_valid ? second_store : stage_store;
       l1_req_addr <= second_valid ? second_line : compare_line;
       l1_req_slot <= second_valid ? second_slot : new_slot;
     end
@@ -674,7 +733,15 @@ module tma_slots #(
     credit_pulse |-> credits != 7'd127);
 
   resources_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    allocate |-> (free_count != 7'd0 || bypass) && (stage_store || merge_count != 7'd0));
+    allocate |-> (free_count != 7'd0 || bypass) && (stage_store || merge_open));
+
+  release0_flag_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    release0_valid |-> release0_last == (merge_references[release0_entry] == 7'd1
+                                         && !(piece_valid && piece_merge == release0_entry)));
+
+  release1_flag_exact: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    release1_valid |-> release1_last == (merge_references[release1_entry] == 7'd1
+                                         && !(piece_valid && piece_merge == release1_entry)));
 
   response_to_live_load: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     response_valid_q |-> slot_valid[response_slot_q] && !slot_store[response_slot_q]);
