@@ -36,7 +36,7 @@ model: $(addprefix $(MODEL_DIR)/,$(MODELS))
 # each rule of the queue removed in turn must give its counterexample
 $(eval $(call model_source,no_close_in_pick,formal/pipeline.m,off,s/^  CLOSE_IN_PICK_CYCLE: true;/  CLOSE_IN_PICK_CYCLE: false;/))
 $(eval $(call model_source,fast_past_read,formal/pipeline.m,off,s/^  FAST_WAITS_FOR_READ_STAGE: true;/  FAST_WAITS_FOR_READ_STAGE: false;/))
-$(eval $(call model_source,piece_resources,formal/pipeline.m,off,s/^  WHOLE_ROW_RESOURCES: true;/  WHOLE_ROW_RESOURCES: false;/))
+$(eval $(call model_source,piece_resources,formal/pipeline.m,off,s/^  PIECE_RESOURCES: true;/  PIECE_RESOURCES: false;/))
 $(eval $(call model_source,slot_snoop,formal/pipeline.m,off,s/^  ARRIVAL: 0;/  ARRIVAL: 1;/))
 
 no_close_in_pick_expect := store request carries stale staging data

@@ -9,7 +9,7 @@ const
   -- rules under test, each true in the design
   CLOSE_IN_PICK_CYCLE: true;
   FAST_WAITS_FOR_READ_STAGE: true;
-  WHOLE_ROW_RESOURCES: true;
+  PIECE_RESOURCES: true;
 
   -- how a load piece learns that its line has arrived: 0 from its merge entry,
   -- 1 by matching the response slot, 2 by matching it or joining in the response cycle
@@ -123,6 +123,7 @@ var
   issue_queue: array[slot_t] of slot_t;
   issue_count: 0..ENTRIES;
   first: first_r;
+  sent: first_r;
   second: request_r;
   request: request_r;
   credits: depth_t;
@@ -156,15 +157,6 @@ begin
     mask[lane] := (p = 0) = (lane = LANES-1);
   end;
   return mask;
-end;
-
-function pieces(r: row_t): 1..2;
-begin
-  if rows[r].split then
-    return 2;
-  else
-    return 1;
-  end;
 end;
 
 -- a slot whose response is in the response register counts as free
@@ -254,6 +246,31 @@ begin
   return count;
 end;
 
+-- a store slot whose request has left: its pieces are done and its staging entry is free
+procedure free_store_slot(s: slot_t);
+begin
+  for rr: row_t do
+    for pp: piece_t do
+      if rows[rr].state != QUEUED & rows[rr].state != FINISHED then
+        if rows[rr].kind = STORE & rows[rr].piece[pp].state = PLACED & rows[rr].piece[pp].slot = s then
+          rows[rr].piece[pp].state := DONE;
+          undefine rows[rr].piece[pp].slot;
+        end;
+      end;
+    end;
+    if rows[rr].state = ALLOCATED & rows[rr].kind = STORE
+       & forall pp: piece_t do (pp = 0 | rows[rr].split) -> rows[rr].piece[pp].state = DONE end then
+      rows[rr].state := FINISHED;
+      undefine rows[rr].piece;
+      undefine rows[rr].mask;
+    end;
+  end;
+  undefine slots[s];
+  slots[s].valid := false;
+  undefine staging[s];
+  staging_busy[s] := false;
+end;
+
 ruleset kind0: kind_t; kind1: kind_t; kind2: kind_t;
         line0: line_t; line1: line_t; line2: line_t;
         split0: boolean; split1: boolean; split2: boolean;
@@ -304,6 +321,8 @@ ruleset kind0: kind_t; kind1: kind_t; kind2: kind_t;
     issue_count := 0;
     undefine first;
     first.valid := false;
+    undefine sent;
+    sent.valid := false;
     undefine second;
     second.valid := false;
     undefine request;
@@ -346,10 +365,12 @@ ruleset arrive: boolean; take: 0..DEPTH; answer: 0..ENTRIES; credit: boolean do
     old_staging: array[slot_t] of data_t;
     old_response: response_r;
     old_first: first_r;
+    old_sent: first_r;
     old_second: request_r;
     old_request: request_r;
     next_staging_write: staging_write_r;
     next_first: first_r;
+    next_sent: first_r;
     next_second: request_r;
     next_request: request_r;
     next_response: response_r;
@@ -375,6 +396,7 @@ ruleset arrive: boolean; take: 0..DEPTH; answer: 0..ENTRIES; credit: boolean do
     s: slot_t;
     drop: array[merge_t] of refs_t;
     add: array[merge_t] of refs_t;
+    released: array[merge_t] of boolean;
     open: array[slot_t] of boolean;
     open_slots: 0..ENTRIES;
     open_merges: 0..MERGES;
@@ -389,6 +411,7 @@ ruleset arrive: boolean; take: 0..DEPTH; answer: 0..ENTRIES; credit: boolean do
     old_staging := staging;
     old_response := response;
     old_first := first;
+    old_sent := sent;
     old_second := second;
     old_request := request;
     for m: merge_t do
@@ -399,6 +422,8 @@ ruleset arrive: boolean; take: 0..DEPTH; answer: 0..ENTRIES; credit: boolean do
     next_staging_write.valid := false;
     undefine next_first;
     next_first.valid := false;
+    undefine next_sent;
+    next_sent.valid := false;
     undefine next_second;
     next_second.valid := false;
     undefine next_request;
@@ -518,6 +543,15 @@ ruleset arrive: boolean; take: 0..DEPTH; answer: 0..ENTRIES; credit: boolean do
       merges[merge_write.entry].data := merge_write.data;
     end;
 
+    -- an entry whose last piece drains goes to the allocation stage in the same cycle, unless
+    -- its line is still on the way to the buffer
+    for m: merge_t do
+      released[m] := merges[m].valid & merges[m].written & drop[m] > 0 & merges[m].refs = drop[m];
+      if released[m] then
+        open_merges := open_merges + 1;
+      end;
+    end;
+
     -- staging buffer write, a cycle after the piece is placed
     if staging_write.valid then
       assert old_slots[staging_write.slot].valid & old_slots[staging_write.slot].kind = STORE
@@ -532,6 +566,13 @@ ruleset arrive: boolean; take: 0..DEPTH; answer: 0..ENTRIES; credit: boolean do
     -- issue: request register, staging read, pick
     if old_second.valid then
       next_request := old_second;
+    end;
+
+    -- a store sent from the allocation stage frees its slot a cycle later
+    if old_sent.valid then
+      s := old_sent.slot;
+      assert old_slots[s].valid & old_slots[s].kind = STORE & old_slots[s].closed "sent store without its slot";
+      free_store_slot(s);
     end;
 
     if old_first.valid then
@@ -551,26 +592,7 @@ ruleset arrive: boolean; take: 0..DEPTH; answer: 0..ENTRIES; credit: boolean do
             next_second.data[lane] := 0;
           end;
         end;
-        for rr: row_t do
-          for pp: piece_t do
-            if rows[rr].state != QUEUED & rows[rr].state != FINISHED then
-              if rows[rr].kind = STORE & rows[rr].piece[pp].state = PLACED & rows[rr].piece[pp].slot = s then
-                rows[rr].piece[pp].state := DONE;
-                undefine rows[rr].piece[pp].slot;
-              end;
-            end;
-          end;
-          if rows[rr].state = ALLOCATED & rows[rr].kind = STORE
-             & forall pp: piece_t do (pp = 0 | rows[rr].split) -> rows[rr].piece[pp].state = DONE end then
-            rows[rr].state := FINISHED;
-            undefine rows[rr].piece;
-            undefine rows[rr].mask;
-          end;
-        end;
-        undefine slots[s];
-        slots[s].valid := false;
-        undefine staging[s];
-        staging_busy[s] := false;
+        free_store_slot(s);
       end;
     end;
 
@@ -592,22 +614,17 @@ ruleset arrive: boolean; take: 0..DEPTH; answer: 0..ENTRIES; credit: boolean do
       credits := credits - 1;
     end;
 
-    -- allocation stage, one piece a cycle
+    -- allocation stage, one piece a cycle, each with its own slot and merge entry
     go := false;
     if stage.valid then
       r := stage.row;
       if stage.second then
         p := 1;
-        go := true;
       else
         p := 0;
-        if WHOLE_ROW_RESOURCES then
-          enough := open_slots >= pieces(r) & (rows[r].kind = LOAD -> open_merges >= pieces(r));
-        else
-          enough := open_slots >= 1 & (rows[r].kind = LOAD -> open_merges >= 1);
-        end;
-        go := enough;
       end;
+      enough := open_slots >= 1 & (rows[r].kind = LOAD -> open_merges >= 1);
+      go := enough | (!PIECE_RESOURCES & p = 1);
     end;
 
     if go then
@@ -699,6 +716,13 @@ ruleset arrive: boolean; take: 0..DEPTH; answer: 0..ENTRIES; credit: boolean do
               entry := m;
             end;
           end;
+          for m: merge_t do
+            if !found & released[m] then
+              found := true;
+              entry := m;
+              drop[m] := 0;
+            end;
+          end;
           assert found "no free merge entry for a piece of an allocated row";
           merges[entry].valid := true;
           merges[entry].written := false;
@@ -715,19 +739,33 @@ ruleset arrive: boolean; take: 0..DEPTH; answer: 0..ENTRIES; credit: boolean do
           end;
         end;
 
-        -- a new load slot goes straight to the request register when nothing older waits
-        fast := kind = LOAD & issue_count = 0 & !picked & credits > 0 & !old_second.valid
+        -- a new slot goes straight to the request register when nothing older waits; a store
+        -- takes its data from the allocation stage, is closed to joins and skips the staging write
+        fast := issue_count = 0 & !picked & credits > 0 & !old_second.valid
                 & (FAST_WAITS_FOR_READ_STAGE -> !old_first.valid);
         if fast then
           assert !next_request.valid "two requests in one cycle";
           next_request.valid := true;
-          next_request.store := false;
+          next_request.store := kind = STORE;
           next_request.line := line;
           next_request.mask := slots[fresh].mask;
           next_request.slot := fresh;
           next_request.order := 2 * r + p;
           slots[fresh].issued := true;
           credits := credits - 1;
+          if kind = STORE then
+            next_request.expect := slots[fresh].expect;
+            for lane: lane_t do
+              if mask[lane] then
+                next_request.data[lane] := r + 1;
+              end;
+            end;
+            slots[fresh].closed := true;
+            undefine next_staging_write;
+            next_staging_write.valid := false;
+            next_sent.valid := true;
+            next_sent.slot := fresh;
+          end;
         else
           assert issue_count < ENTRIES "issue queue overflow";
           issue_queue[issue_count] := fresh;
@@ -786,6 +824,7 @@ ruleset arrive: boolean; take: 0..DEPTH; answer: 0..ENTRIES; credit: boolean do
 
     staging_write := next_staging_write;
     first := next_first;
+    sent := next_sent;
     second := next_second;
     request := next_request;
     response := next_response;

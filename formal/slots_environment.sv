@@ -20,6 +20,8 @@ module slots_environment (
   input  logic [5:0]   l1_rsp_slot,
   input  logic [511:0] l1_rsp_data,
   input  logic         row_room,
+  input  logic [5:0]   landing0_entry,
+  input  logic [5:0]   landing1_entry,
   input  logic         release0_valid,
   input  logic [5:0]   release0_entry,
   input  logic         release1_valid,
@@ -108,6 +110,8 @@ module slots_environment (
     .merge_write_entry (),
     .merge_write_data  (),
     .row_room          (row_room),
+    .landing0_entry    (landing0_entry),
+    .landing1_entry    (landing1_entry),
     .release0_valid    (release0_valid),
     .release0_entry    (release0_entry),
     .release1_valid    (release1_valid),
@@ -207,7 +211,7 @@ module slots_environment (
 
   assign free_list_ok = &free_ok && u_slots.free_count == 7'(invalid_count)
                         && u_slots.free_write == 6'(u_slots.free_read + 6'(u_slots.free_count))
-                        && (!(u_slots.stage_valid && u_slots.stage_second) || u_slots.free_count != 7'd0)
+                        && (!u_slots.allocate || u_slots.free_count != 7'd0 || u_slots.response_valid_q)
                         && (&(slot_free | u_slots.slot_valid));
 
   assign issue_queue_ok = &queue_ok && u_slots.issue_count <= 7'd10
@@ -217,9 +221,15 @@ module slots_environment (
 
   assign issue_stages_ok = (!u_slots.first_valid
                             || (u_slots.first_slot < 6'd10 && u_slots.slot_valid[u_slots.first_slot]
+                                && u_slots.first_store == u_slots.slot_store[u_slots.first_slot]
                                 && u_slots.slot_closed[u_slots.first_slot] && !first_slot_queued
                                 && !load_outstanding[u_slots.first_slot]
                                 && !(u_slots.response_valid_q && u_slots.response_slot_q == u_slots.first_slot)))
+                           && (!u_slots.store_sent
+                               || (u_slots.sent_slot < 6'd10 && u_slots.slot_valid[u_slots.sent_slot]
+                                   && u_slots.slot_store[u_slots.sent_slot]
+                                   && u_slots.slot_closed[u_slots.sent_slot] && !slot_queued[u_slots.sent_slot]
+                                   && !u_slots.first_valid))
                            && (!load_in_second
                                || (u_slots.second_slot < 6'd10 && u_slots.slot_valid[u_slots.second_slot]
                                    && !u_slots.slot_store[u_slots.second_slot]
