@@ -49,7 +49,8 @@ read_rtl -top tma {*}$sources
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# high effort gave about 140 um2 less area than the default on the same RTL and timing estimate
+synthesize -effort high
 report_results
 report_results > $report_dir/synth_results.txt
 report_cell_usage > $report_dir/synth_cells.txt
