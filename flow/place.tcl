@@ -218,7 +218,7 @@ while {[llength $next]} {
 }
 puts "scan enable tree: [llength $scan_tree] cells and $scan_nets nets kept as sized"
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup {*}$setup_repair_args
+repair_timing -setup {*}$setup_repair_args {*}$place_setup_repair_args
 detailed_placement
 check_placement
 

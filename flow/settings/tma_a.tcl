@@ -43,6 +43,7 @@ set macro_stack_cuts 7
 
 # placement
 set setup_repair_args {}
+set place_setup_repair_args {}
 # input ports that feed only flip-flop data inputs are buffered with the largest delay cell, whose
 # 34 ps at FF is about what each input register lacks of hold
 set input_delay_cell HB4xp67_ASAP7_75t_R

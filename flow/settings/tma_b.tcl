@@ -47,6 +47,9 @@ set macro_stack_cuts 7
 # placement; setup repair sizes and buffers but rebuilds no logic, which the frozen check of
 # the sign-off allows
 set setup_repair_args {-skip_pin_swap}
+# on ideal clocks the setup repair only sizes cells: in a trial of release 1.5's RTL its buffering
+# added 3,725 buffers (about 110 um2) after its sizing pass had failed
+set place_setup_repair_args {-skip_buffering}
 # input ports that feed only flip-flop data inputs are buffered with the largest delay cell, whose
 # 34 ps at FF is about what each input register lacks of hold
 set input_delay_cell HB4xp67_ASAP7_75t_R
