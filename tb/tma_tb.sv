@@ -2217,6 +2217,31 @@ module tma_tb;
     check_all("largest");
   endtask
 
+  // a second load of one line, sent 0 to 15 cycles after the first, with the drain bound checked;
+  // where it joins the first's slot in the response cycle its row is written 7 cycles after the
+  // response. Not a sign-off run: make bench-test BENCH_TEST=join_drain
+  task automatic run_join_drain();
+    packet_t packet;
+    logic [47:0] region;
+
+    region = 48'h0000_0600_0000;
+    rate_setup(region, 2);
+    for (int trip = 4; trip <= 8; trip += 4) begin
+      l1_round_trip = trip;
+      for (int delay = 0; delay < 16; delay++) begin
+        packet = load_packet(region + 48'((trip * 16 + delay) * 128), 0, 1, 64, 0);
+        packet.check_latency = 1'b1;
+        send(packet);
+        wait_cycles(delay);
+        packet = load_packet(region + 48'((trip * 16 + delay) * 128), 0, 1, 64, 1);
+        packet.check_latency = 1'b1;
+        send(packet);
+        wait_idle();
+      end
+    end
+    check_all("join drain");
+  endtask
+
   // replay of the reference model's cases
   logic [511:0] case_words [0:8191];
   logic [63:0] case_index [0:0];
@@ -2380,6 +2405,7 @@ module tma_tb;
       "split_rate": run_split_rate();
       "mixed_rate": run_mixed_rate();
       "largest": run_largest();
+      "join_drain": run_join_drain();
       default: report_error($sformatf("unknown test %s", name));
     endcase
   endtask
