@@ -1,16 +1,18 @@
 Design Review
 =============
 
-The architecture was reviewed against the requirements before design work began, again when
-the command scoreboard, fault order and slot count were changed, and once more after the first full
-pass of revision A to GDS (rows P1 to P4). The clock gating plan of release 1.1 was reviewed with the
+The architecture was reviewed against the requirements before design work began, again when the
+command scoreboard, fault order and slot count were changed, and once more after the first full pass
+of revision A to GDS (rows P1 to P4). The clock gating plan of release 1.1 was reviewed with the
 specification and the plan alone (rows G1 to G15). The clock schedule at the macros and the input
 port delay cells of release 1.4 were reviewed with the requirements, the specification and the
 change, and a revision B layout built with it (rows K2 to K7); row K1 is the hazard that the
-schedule opened, found by the collision check before the review. Each row gives a failing case that
-was shown on the plan, its severity, the fix or the reason for none, and the test or run that
-covers it. Bench runs are named by their ``+test`` argument, model runs by their make target, and
-flow runs by their stage.
+schedule opened, found by the collision check before the review. The mends of release 1.5 (rows L1
+to L5, faults found by driving release 1.4 at its ports) change the plan's allocation and fast-path
+rules, and were reviewed with the requirements, the plan, the change and its RTL (rows L6 and L7).
+Each row gives a failing case that was shown on the plan, its severity, the fix or the reason for
+none, and the test or run that covers it. Bench runs are named by their ``+test`` argument, model
+runs by their make target, and flow runs by their stage.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +331,59 @@ flow runs by their stage.
      - The specification names the rules assumed. Keeping each macro's clocks together does not
        rely on the trace.
      - ``make collision``
+   * - L1
+     - At a round trip of ``SLOTS``, where one slot frees each cycle, the first piece of a split row
+       waited for two free slots and two merge entries, so split rows ran at 909 lines per 1000
+       cycles at 8 slots and 970 at 56.
+     - Serious
+     - Each piece checks its own slot and merge entry, and piece 1 may allocate a cycle later. A
+       waiting piece needs only slots and entries of older requests and rows, which free without
+       it, so no deadlock follows; the pipeline model checks the rule (``PIECE_RESOURCES``).
+     - ``split_rate``; ``make model``, ``make model-variants``
+   * - L2
+     - A store took four cycles from allocation to the pins, and requests leave in allocation order,
+       so the loads of a tile after a store tile held their slots R + 5 cycles: 916 lines per 1000
+       cycles at R = 8.
+     - Serious
+     - A store that allocates a new slot while nothing older waits to issue goes to the request
+       register in its allocation cycle, closed to joins, without the staging buffer, and frees its
+       slot the next cycle.
+     - ``mixed_rate``; ``make model``; ``make collision``
+   * - L3
+     - At 56 slots the drain's rows and the merge entries were reusable only R + 10 and R + 9
+       cycles after allocation, so load tiles ran at 970 and 955 lines per 1000 cycles at R = 55
+       and 56.
+     - Serious
+     - Rows and merge entries are released as the row lands in the drain's output register, and a
+       released entry goes to the allocation stage in its release cycle: a row is reusable after R +
+       8 cycles and an entry after R + 8 at most. The counts stay 64.
+     - ``make bench-largest``
+   * - L4
+     - A row behind a row that had taken a walk fault missed and walked the same page again before
+       the kill, so a tile on one faulting page made two walks and completed a walk later.
+     - Minor
+     - No walk starts for an entry behind a faulted entry, nor while a faulted row has left the
+       queue and its kill has not come.
+     - ``walk_faults``
+   * - L5
+     - A store's refill wrote the way recorded at its lookup after another refill had put a page
+       there, evicting that page out of round-robin order.
+     - Minor
+     - Every refill clears the records of its bank, set and way, and a lookup drops a hit on a way
+       that an unseen refill writes; such a store refills by round robin.
+     - ``replacement``
+   * - L6
+     - A load row whose last piece joins a slot in the slot's response cycle is recorded a cycle
+       later and written 7 cycles after the response, one over the 6-cycle bound, with no older row
+       competing. This holds in every release since 1.0.
+     - Minor
+     - Not mended in release 1.5, which mends only the faults L1 to L5; listed as open in the
+       README.
+     - ``join_drain`` (fails; not a sign-off run)
+   * - L7
+     - The Interface said a store piece joins the youngest store request for its line until that
+       request is picked for issue, and the Specification that a store slot closes in its pick
+       cycle; a store on the fast path is closed as it allocates.
+     - Minor
+     - Both documents give the fast store's rule.
+     - ``coalesce``; ``make model``
