@@ -313,7 +313,9 @@ Translation runs up to eight rows ahead of allocation with one walk outstanding.
 whose page is being walked waits for that walk instead of requesting its own. A store piece waits
 only for a store walk of its page. Every piece that waits for a walk takes its result, including a
 fault. A tile whose rows all lie in one page that is missing from the TLB therefore makes exactly
-one walk.
+one walk. No walk is requested for a row behind the faulting row F (see Faults and the flush),
+because the fault kills that row. A piece of F that misses while its other piece has faulted is
+still walked.
 
 Encodings
 ---------
@@ -513,8 +515,9 @@ order is free, the testbench must accept every order listed.
        requests is therefore free, and the lines register counts the requests actually sent.
    * - Two store rows on one line
      - The second piece joins the youngest store request for the line if that request has not been
-       picked for issue, and the masks are merged. Where the pieces overlap, the younger row's
-       bytes are sent. Otherwise the second piece is sent in a later request. In both cases the L1
+       picked for issue, and the masks are merged. A request that goes to the L1 straight from the
+       allocation point counts as picked there. Where the pieces overlap, the younger row's bytes
+       are sent. Otherwise the second piece is sent in a later request. In both cases the L1
        receives the stores to every byte in program order, and the younger row's bytes are the
        ones left in memory.
    * - A store and a later load to one line
@@ -553,7 +556,8 @@ order is free, the testbench must accept every order listed.
    * - Walks to one page
      - A piece that misses waits for an outstanding walk of its page (a store only for a store
        walk). A piece that hits is never held by a walk of another page, but rows allocate in
-       order, so it can wait behind an older row that is walking.
+       order, so it can wait behind an older row that is walking. No walk is made for a row behind
+       the faulting row F, though F's other piece is still walked.
    * - Load responses
      - Responses can return in any order between slots. Load rows are written to the tile register
        file in no fixed order, except that writes to one tile register row keep command order.

@@ -36,7 +36,8 @@ Units
        stride. Configuration barrier and flush decisions.
    * - Translation lookahead
      - ``tma_tla``
-     - TLB, lookahead queue of eight rows, walker requests and refills.
+     - TLB, lookahead queue of eight rows, walker requests and refills, with no walk for a row
+       behind a faulted row.
    * - Store row read
      - ``tma_tile_read``
      - Scoreboard check and tile register read for store rows, store aligner, and the store row
@@ -70,12 +71,15 @@ packet at a time, forms the first row address in two stages (the product ``start
 split into two partial sums), and then produces one row a cycle. Each row goes through the TLB
 read, whose way compare and piece select fit one cycle, and waits in the lookahead queue until it
 reaches the allocation point in order. A row that misses asks the walker, and the refill takes the
-TLB for one cycle.
+TLB for one cycle. No walk starts for a row behind a row that has faulted, because the fault kills
+it, and none starts between a faulted row leaving the lookahead queue and its kill.
 
-A load row allocates one slot for each piece (a split row takes two cycles) unless a piece joins a
-live slot for its line. A piece that allocates a new slot while no older request waits to issue is
-loaded into the L1 request register in its allocation cycle. Otherwise requests go through the
-issue queue, a pick stage and a staging read stage. Returned lines are registered and written to
+A row allocates one slot for each piece (a split row takes two cycles) unless a piece joins a live
+slot for its line. Each piece waits in the allocation stage for its own free slot and, for a load,
+its own merge entry, so piece 1 of a split row can wait there after piece 0 has allocated. A load
+or store piece that allocates a new slot while no older request waits to issue and a credit is
+held is loaded into the L1 request register in its allocation cycle. Otherwise requests go through
+the issue queue, a pick stage and a staging read stage. Returned lines are registered and written to
 the merge buffer. The drain picks the oldest complete row whose tile register row is free in the
 scoreboard, reads the merge buffer for the row's other piece, rotates the row into place in two
 stages, and writes it to the tile register file from its output register. The piece that completes
@@ -86,8 +90,10 @@ competes.
 
 A store row waits in the queue until both pieces have translated and the scoreboard allows the
 read. It then reads its tile register row, rotates it to line position with the byte masks of
-both pieces, allocates or joins its slots, writes the staging buffer a cycle after the piece is
-placed, and issues. A store slot is freed as it issues.
+both pieces, and allocates or joins its slots. A store piece on the fast path takes its data and
+mask from the allocation stage, is closed to joins at once, skips the staging buffer and frees its
+slot in the next cycle. Any other store piece writes the staging buffer a cycle after it is placed,
+and its slot is freed in the staging read stage.
 
 Every register stage carries at most about 14 gate levels at 833 ps. The hard paths are the TLB
 read (macro address from a register, 218 ps clock-to-output, 240 ps with the macro derate, 46-bit
@@ -138,9 +144,10 @@ along one edge, and the macros block M1 to M4.
 Ordering
 --------
 
-A slot is one live line request. A load slot also owns a merge entry. It is freed when its response
-arrives, and the merge entry is freed once every piece on it has been read by the drain. A store
-slot owns the staging entry of its own number, and both are freed when it issues.
+A slot is one live line request. A load slot also owns a merge entry. The slot is freed when its
+response arrives, and the merge entry when the last row with a piece on it lands in the drain's
+output register. A store slot owns the staging entry of its own number, and both are freed when it
+issues.
 
 * Rows allocate strictly in row order across all commands. A row waiting for its walk holds back
   the rows behind it, so faults are found in order at the allocation point.
@@ -149,12 +156,14 @@ slot owns the staging entry of its own number, and both are freed when it issues
 * Each slot has a youngest bit, cleared when a newer slot for the same physical line is allocated.
   A new piece joins the youngest slot for its line only if that slot is of the same kind and, for a
   store, has not been picked for issue. Otherwise it allocates a new slot.
-* A store slot closes to joins in the cycle it is picked. Its staging read comes no earlier than
-  the cycle after the last join's staging write.
+* A store slot closes to joins in the cycle it is picked, or at allocation when it takes the fast
+  path. Its staging read comes no earlier than the cycle after the last join's staging write.
 * A load piece may join a slot in the cycle its response arrives, because the piece waits on the
   merge entry, which keeps the line until every piece on it has drained.
-* A row allocates only when slots and merge entries for all its pieces are free, so a partial row
-  never holds resources that its other piece waits for.
+* Each piece allocates or joins only when a slot and, for a load, a merge entry are free. Piece 0
+  also needs room in the drain's row table (load) or the store completion queue (store). Piece 1
+  of a split row can therefore wait after piece 0 has allocated, but only on older slots and
+  entries, which free without it, so the queue cannot deadlock.
 * A store row allocates only after both pieces have translated. A load row is written only after
   all its pieces have drained into one row.
 
@@ -167,8 +176,10 @@ order, and a store after a load to that row always reads the loaded data.
 
 A fault on row F kills every row behind it and every younger packet, and sets the sticky flush. The
 completion waits until every allocated row of the command has finished and no walk is
-outstanding. Rows below F are all allocated by then, because allocation is in order. A walk in
-flight at the kill still completes and refills the TLB.
+outstanding. Rows below F are all allocated by then, because allocation is in order. No row behind
+F starts a walk, and no walk starts after F has left the lookahead queue until the kill. F and
+every older row leave the queue only once their walks have answered, so no walk is in flight at
+the kill.
 
 A configuration packet runs in the row generator only once every row of every earlier command has
 passed the allocation point, allocated into the slot queue or taken as a fault. The row generator
@@ -200,7 +211,8 @@ channel. Every step is atomic. The L1 processes the requests to one line in orde
 different lines in any order, and answers loads in any order. A response for a slot that is not an
 issued load waiting for its line is an error, and so are a second response for one slot and a
 request sent without a credit. Translated rows arrive in row order, each with a fault flag, and
-allocate in row order. The first faulting row F is found at the allocation point and is not
+allocate in row order, both pieces of a row in one step, so a piece 1 that waits after its piece 0
+is left to the pipeline model. The first faulting row F is found at the allocation point and is not
 allocated. The rows behind it are killed, the flush is set, and commands complete in dispatch
 order.
 
@@ -228,16 +240,19 @@ entries, the merge entries with their reference counts, the staging buffer and i
 the issue queue, the pick, staging-read and request stages, the credit counter, the response
 register, the merge write register and the drain. It has only these stalls and bypasses:
 
-* A row allocates piece 0 only when slots and, for a load, merge entries are free for all its
-  pieces. Piece 1 follows in the next cycle without a check.
+* Each piece allocates or joins only when a slot and, for a load, a merge entry are free, so
+  piece 1 of a split row may wait after piece 0. A merge entry whose last piece the drain takes,
+  after the entry's line has been written, counts as free in that cycle.
 * The free slot is taken from the state at the start of the cycle, in which the slot in the
   response register counts as free. A load of that slot's line can also join it in the same cycle.
 * A store slot closes to joins in its pick cycle. Its staging entry is read in the next cycle, and
   the slot and the entry are freed then. The staging write of a piece comes in the cycle after the
   piece is placed.
-* A load that allocates a new slot goes to the request register in its allocation cycle when the
-  issue queue is empty, no request is in the pick, staging-read or request stage, and a credit is
-  held.
+* A load or store piece that allocates a new slot goes to the request register in its allocation
+  cycle when the issue queue is empty, no request is in the pick, staging-read or request stage,
+  and a credit is held. A store sent this way takes its data and mask from the allocation stage,
+  is closed to joins at once, has no staging write, and frees its slot and staging entry in the
+  next cycle.
 * The drain takes the oldest row whose pieces are all recorded and whose lines are in the merge
   buffer, or in the response register for one of its pieces.
 
@@ -251,7 +266,7 @@ response cycle is marked as arrived at once.
 Sizes and results
 ~~~~~~~~~~~~~~~~~
 
-The results are from ``make model`` on the models of commit 3047fcb.
+The results are from ``make model`` on the models of commit cb5b80b.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +298,8 @@ The results are from ``make model`` on the models of commit 3047fcb.
      - 2
      - 3
      - 2
-     - 2,274,710
-     - 126 s
+     - 3,322,038
+     - 213 s
      - pass
    * - Pipeline, arrival by slot snoop
      - 2
@@ -293,8 +308,8 @@ The results are from ``make model`` on the models of commit 3047fcb.
      - 2
      - 3
      - 2
-     - 2,218,832
-     - 153 s
+     - 3,204,044
+     - 232 s
      - pass
 
 A row is split at most once, so a split row has piece 0 in the upper lane of its line and piece 1
@@ -308,17 +323,23 @@ The models forced the following decisions, which the RTL keeps:
 
 * The staging read comes in the cycle after the pick. The slot closes in its pick cycle, so the
   last join's staging write is in the pick cycle at the latest, one cycle before the read.
-* The condition that no older request waits to issue, on the load fast path, covers the pick,
+* The condition that no older request waits to issue, on the fast path, covers the pick,
   staging-read and request stages as well as the issue queue.
+* A store on the fast path is closed to joins at allocation, because its request already carries
+  the allocation stage's bytes and a later join would not reach the L1.
 * A slot in its response cycle may be allocated and, by a load of its line, joined in the same
   cycle. The allocation wins over the free, the new owner's youngest bit is set, and the old
   owner's line still goes to its merge entry.
-* A store slot and its staging entry are freed in the staging-read cycle.
+* A store slot and its staging entry are freed in the staging-read cycle, or in the cycle after
+  allocation for a store on the fast path.
+* Each piece checks for its own slot and merge entry. A check on piece 0 alone lets piece 1 of a
+  split row reach allocation with no slot free.
 * A load piece that joins a slot while the slot's response is in the response register must be
   marked as arrived at once, because no later response will name that slot for it.
 * The reference count of a merge entry takes a join and a release in the same cycle, and the entry
   is freed only at a count of zero. A release never meets a join on one entry, because a row drains
-  only after its line has been written, and by then the slot has been freed.
+  only after its line has been written, and by then the slot has been freed. An entry freed by a
+  release can be taken by allocation in the same cycle.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -345,7 +366,7 @@ offered to the slot queue, and credits start at zero.
        credit arrives. Cycle 4: row 2 allocates slot 1 while slot 0 is in the staging-read stage,
        and takes the fast path. Cycle 5: slot 1 is on the L1 pins, and slot 0 follows in cycle 6.
      - Request out of allocation order.
-   * - Whole-row resources (checks one piece only)
+   * - Each piece checks its own slot and merge entry (piece 1 allocates without a check)
      - Row 0 loads line A, row 1 loads line B, and row 2 is a split store from line A into line
        B. No credit arrives. Cycles 2 and 3: rows 0 and 1 take slots 0 and 1. Cycle 4: piece 0 of
        row 2 takes slot 2. Cycle 5: piece 1 finds no free slot.
@@ -383,13 +404,14 @@ response is valid on ``l1_rsp_valid``.
 
 A load slot is held for R + 2 cycles. It is allocated and loaded into the request register in one
 cycle, its request is on the pins for the R cycles of the round trip, and the slot can be chosen
-again in the cycle after the response, when the response register frees it. With ``ENTRIES``
-slots the rate is therefore ``ENTRIES`` / (R + 2) lines a cycle, capped at 1. The queue has
-``ENTRIES`` = ``SLOTS`` + 2 slots, so the rate is (``SLOTS`` + 2) / (R + 2), which is 1 for every
-round trip up to ``SLOTS`` cycles, as the requirements ask. ``SLOTS`` is 8, for the reason given
-below, so the queue has 10 entries and sustains one line a cycle up to a round trip of 8 cycles.
-``l1_req_slot`` numbers the slots 0 to ``ENTRIES`` - 1, which is 0 to 9 at 8 slots and at most 57
-at 56 slots, within its 6 bits.
+again in the cycle after the response, when the response register frees it. This holds whatever
+precedes the load while credits are held, because store pieces take the same fast path and no
+request then waits to issue. With ``ENTRIES`` slots the rate is therefore ``ENTRIES`` / (R + 2)
+lines a cycle, capped at 1. The queue has ``ENTRIES`` = ``SLOTS`` + 2 slots, so the rate is
+(``SLOTS`` + 2) / (R + 2), which is 1 for every round trip up to ``SLOTS`` cycles, as the
+requirements ask. ``SLOTS`` is 8, for the reason given below, so the queue has 10 entries and
+sustains one line a cycle up to a round trip of 8 cycles. ``l1_req_slot`` numbers the slots 0 to
+``ENTRIES`` - 1, which is 0 to 9 at 8 slots and at most 57 at 56 slots, within its 6 bits.
 
 .. list-table::
    :header-rows: 1
@@ -421,17 +443,46 @@ at 56 slots, within its 6 bits.
      - 889
      -
      - With only ``SLOTS`` slots, 8 / 9.
+   * - 8
+     - 1 to 8
+     - 1000
+     - 1000
+     - ``split_rate`` run, rows split over two lines.
+   * - 8
+     - 1 to 8
+     - 1000
+     - 1000
+     - ``mixed_rate`` run, load and store tiles in turn.
+   * - 56
+     - 54 to 56
+     - 1000
+     - 1000
+     - ``largest`` run, load tiles.
+   * - 56
+     - 57
+     - 983
+     - 983
+     - ``largest`` run, 58 / 59
+   * - 56
+     - 56
+     - 1000
+     - 1000
+     - ``largest`` run, rows split over two lines.
 
-The measured figures are from ``signoff run --only bench,coverage,mutants`` with the testbench
-described under Verification, on the frozen RTL.
+The 8-slot figures are from the bench runs of ``signoff run`` with the testbench described under
+Verification, and the 56-slot figures from ``make bench-largest``.
 
-A merge entry is taken with its slot at allocation and freed when the drain has read the last
-piece on it, which is no later than the row's write to the tile register file, at most 6 cycles
-after the response. Without contention an entry is therefore held at most R + 8 cycles. At one
-line a cycle the 64 entries cover every round trip up to 56 cycles, the top of the accepted slot
-range. Pieces that join a slot share its entry, and stores take none. The staging buffer's 64
-entries are indexed by slot number and cover up to 62 slots, more than the 58 of the largest
-build.
+A merge entry is taken with its slot at allocation. It is released when the row holding its last
+piece lands in the drain's output register, that is in the first cycle in which the row is offered
+on ``trf_wr_valid``, 6 cycles after the row's last response without contention, and it goes to the
+allocation stage in that cycle. An entry is therefore reused at most R + 8 cycles after it was
+taken: R + 8 for piece 0 of a split row, whose row waits for the response to piece 1, and R + 7 for
+every other entry. A row of the drain's 64-row table is taken when the row's first piece is recorded
+and released with its merge entries, and it is reused R + 8 cycles after the row's last piece
+allocates. At one line a cycle the 64 entries and the 64 rows therefore cover every round trip up to
+56 cycles, the top of the accepted slot range. Pieces that join a slot share its entry, and stores
+take none. The staging buffer's 64 entries are indexed by slot number and cover up to 62 slots, more
+than the 58 of the largest build.
 
 A command context is held from acceptance to completion. At one tile per 16 cycles, eight contexts
 sustain the rate while a context is held at most 128 cycles. A context is held for about the round
@@ -976,8 +1027,12 @@ completion and every tile register write, and memory and the tile registers afte
 number above ``ENTRIES`` - 1, a load slot reused before its response, and a load with a store's
 mask or data. The walker model fails a request taken while a walk is outstanding. In every run the
 valid and ready outputs must be known after reset and low during it. A run is chosen with
-``+test``, and ``signoff run --only lock,design,bench`` runs all twelve, ``backpressure`` with seed
-3 and ``random`` with seed 7. The cases named in the table are those of the Design Review.
+``+test``, and ``+then`` names a second test that follows in the same run after a reset of the
+engine. ``signoff run --only lock,design,bench`` runs all twelve, ``backpressure`` with seed 3 and
+``random`` with seed 7, and four of them with a second test: ``faults`` then ``walk_faults``,
+``tlb`` then ``replacement``, ``split`` then ``split_rate`` and ``slow_l1`` then ``mixed_rate``.
+The ``largest`` test needs the 56-slot build and runs only through ``make bench-largest``. The
+cases named in the table are those of the Design Review.
 
 .. list-table::
    :header-rows: 1
@@ -995,11 +1050,22 @@ valid and ready outputs must be known after reset and low during it. A run is ch
      - The same at round trips of ``SLOTS`` + 1 and ``SLOTS`` + 8.
      - Each rate is within 2% of (``SLOTS`` + 2) / (R + 2) per 1000 cycles. The rates are printed
        as ``FIGURE slow_l1_by_one_lines_per_kcycle`` and ``FIGURE slow_l1_lines_per_kcycle``.
+   * - ``mixed_rate``
+     - After ``slow_l1``: 127 credits and every page walked for a store, then 96 tiles of 16
+       aligned 64-byte rows at stride 64, loads and stores in turn, at every round trip from 1 to
+       ``SLOTS``.
+     - At least 990 lines per 1000 cycles at each round trip, counted over 1000 cycles after the
+       first 300 of the stream.
    * - ``split``
      - Loads and stores at every byte offset, with lengths that cross lines and pages. Three tiles
        of split load rows while the tile register file takes no writes.
      - The drain bound of 6 cycles on every load row (R11). At least 64 load lines, the merge
        buffer's capacity, are sent before the engine stops.
+   * - ``split_rate``
+     - After ``split``: set up as ``mixed_rate``, then 48 load tiles of 16 rows of 64 bytes at
+       byte 32 of a line, stride 128, so that every row is split, at every round trip from 1 to
+       ``SLOTS``.
+     - At least 990 lines per 1000 cycles at each round trip, counted as in ``mixed_rate``.
    * - ``coalesce``
      - Loads and stores at strides 0, 16 and 32, overlapping rows in program order, loads and
        stores on one line in sequence, and stride-0 tiles at every round trip from 2 to 24. Split
@@ -1015,9 +1081,17 @@ valid and ready outputs must be known after reset and low during it. A run is ch
        and faulting (R7). A store held valid across the fault completion (R8) and the sticky flush.
        Faults on piece 1 (R18), and piece 0 winning when both fault. Restart from the faulting
        row. A younger command faulting while an older one walks (S3). An older row's walk fault
-       held in the lookahead behind a store stalled at the tile register read port, while a
-       younger row's walk answers without read permission. A stale fault-clear write.
+       held in the lookahead behind a store stalled at the tile register read port, with a
+       younger row on a page without read permission. No row behind a faulted row walks, so the
+       younger row makes no walk and the case of its walk answering is not reached. A stale
+       fault-clear write.
      - Completion fields, mask and restart data.
+   * - ``walk_faults``
+     - After ``faults``: load and store tiles of 8 to 16 rows of 64 bytes at stride 64 on one
+       page missing from the TLB, whose walk answers with a walk fault, without the permission or
+       good, at walk latencies of 1, 2, 4, 8, 16 and 30.
+     - Exactly one walk of the page for each tile (a store walk for a store), then the fault
+       completion or done.
    * - ``tlb``
      - One walk for each missing page, 8 and 16 rows in one page (R16), the store walk rule (S5),
        an invalidation behind a stalled load (R9), address-space tags, 256 entries and eviction. A
@@ -1026,6 +1100,13 @@ valid and ready outputs must be known after reset and low during it. A run is ch
        in every lookahead entry.
      - Walk counts for loads and stores. After the store's refill a load sees the new page alone,
        because the refill replaces the load's entry.
+   * - ``replacement``
+     - After ``tlb``: pages A, B, C and D of one set filled by load walks with the set's pointer
+       back at A's way, then a load or a store of one row on page X of the same set and a store
+       of one row on A 1 to 12 cycles after it, at walk latencies 1 to 6. Then loads of X, A, C
+       and D.
+     - One walk of X and one store walk of A. The last four loads make no walk, because X's
+       refill takes A's way by round robin and A's store refill takes B's.
    * - ``scoreboard``
      - A load then a store of one register (R3). Two loads of one register with the older slow in
        the cache or in its walk, then a store (S2). A store behind a walking load (S1). A slow
@@ -1056,6 +1137,11 @@ valid and ready outputs must be known after reset and low during it. A run is ch
    * - ``random``
      - A seeded random mix of loads, stores, faults and configuration packets.
      - Every check.
+   * - ``largest``
+     - At 56 slots only: set up as ``mixed_rate``, then load tiles as in ``workload`` at round
+       trips of 54 to 57, and split-row tiles as in ``split_rate`` at 56.
+     - At least 990 lines per 1000 cycles up to a round trip of 56, and within 2% of
+       (``SLOTS`` + 2) / (R + 2) at 57.
 
 All twelve runs pass in ``signoff run --only bench,coverage,mutants`` on the frozen RTL, with the
 rates given under Sizing and throughput and a largest drain latency of 6 cycles in the ``split``
@@ -1156,7 +1242,7 @@ their pins, and are run by ``tools/mutant_equivalence.py``.
        read pointer reaches it. Job ``tools/mutant_free_list.yaml`` found no relation between the
        registers within a budget of 40 minutes (no answer).
    * - 105
-     - Lookahead, line 523: the condition ``accept & (tail == i[2:0])`` inverted in the update of
+     - Lookahead, line 559: the condition ``accept & (tail == i[2:0])`` inverted in the update of
        ``piece_replace`` of entry 4, piece 1, so a waiting store piece is not marked for
        replacement when a load walk of its page answers.
      - Killed by the ``tlb`` run. A store crosses into a page whose load walk is out, the page is
