@@ -47,9 +47,9 @@
     "plusargs": [
       "+test=workload",
       "+test=slow_l1 +then=mixed_rate",
-      "+test=split +then=split_rate",
+      "+test=split +then=split_rate,stale_piece",
       "+test=coalesce",
-      "+test=faults +then=walk_faults",
+      "+test=faults +then=walk_faults,lookahead_causes",
       "+test=tlb +then=replacement",
       "+test=scoreboard",
       "+test=backpressure +seed=3",

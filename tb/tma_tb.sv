@@ -2242,6 +2242,119 @@ module tma_tb;
     check_all("join drain");
   endtask
 
+  // a store row W walks page P, whose entry lets stores write and denies loads. Behind it, row F
+  // has faulted at lookup on a store entry without write permission, and a load row D further back
+  // waits for W's walk and takes a read fault as it answers. D is killed with F, so F reports its
+  // own cause. F is put at every lookahead position, D one to six rows behind it, on either piece.
+  task automatic run_lookahead_causes();
+    logic [35:0] filler;
+    logic [35:0] readable;
+    logic [35:0] read_only;
+    logic [35:0] page;
+    logic [47:0] f_base;
+    logic [47:0] d_base;
+    int scenario;
+
+    walk_latency = 3;
+    walk_jitter = 0;
+    l1_round_trip = 8;
+    l1_jitter = 0;
+    filler = 36'hD000;
+    readable = 36'hD002;
+    read_only = 36'hD003;
+
+    // a load entry for the fillers, store entries for F
+    set_perm(0, read_only, 4'b0001);
+    send(load_packet(page_base(filler), 0, 1, 64, 0));
+    send(store_packet(page_base(readable), 0, 1, 8, 0));
+    send(store_packet(page_base(read_only), 0, 1, 8, 0));
+    clear_fault("lookahead causes setup");
+
+    // every page P lies in one TLB set, away from the sets of the pages above
+    scenario = 0;
+    for (int piece = 0; piece < 2; piece++)
+      for (int distance = 1; distance <= 6; distance++)
+        for (int position = 0; position < 8; position++) begin
+          page = 36'hD010 + 36'(scenario * 64);
+          scenario++;
+          set_perm(0, page, 4'b0010);
+          walk_slow_vpn = page;
+          walk_slow_latency = 60;
+          for (int i = 0; i < position; i++)
+            send(load_packet(page_base(filler) + 48'(i * 64), 0, 1, 64, 1));
+          wait_idle();
+
+          f_base = (piece == 0) ? page_base(read_only) + 48'h100 : page_base(read_only) - 48'd32;
+          d_base = (piece == 0) ? page_base(page) + 48'h200 : page_base(page) - 48'd32;
+          send(store_packet(page_base(page), 0, 1, 8, 2));
+          send(store_packet(f_base, 0, 1, (piece == 0) ? 8 : 64, 3));
+          for (int i = 0; i < distance - 1; i++)
+            send(load_packet(page_base(filler) + 48'(i * 64), 0, 1, 64, 4));
+          send(load_packet(d_base, 0, 1, (piece == 0) ? 8 : 64, 5));
+          clear_fault($sformatf("write fault on piece %0d at lookahead position %0d, read fault %0d rows behind",
+                                piece, position, distance));
+        end
+    walk_slow_vpn = '1;
+    expect_walks(0, read_only, 0, 1, "lookahead causes");
+    check_all("lookahead causes");
+  endtask
+
+  // a split row whose piece 1 waits for a slot until the response of its piece 0, on the slot number
+  // that piece 1 of the last row in its drain table entry used. After a reset the slots are handed
+  // out in order, and freed slots again in the order of their responses, so the number of split
+  // rows among the 63 rows between the two sets that number on piece 0. Rows sent ahead move the
+  // pair through every entry of the drain table.
+  task automatic run_stale_piece();
+    logic [35:0] vpn;
+    logic [35:0] slow_page;
+    int between;
+    int split_rows;
+    int count;
+
+    walk_latency = 3;
+    walk_jitter = 0;
+    l1_round_trip = 8;
+    l1_jitter = 0;
+    vpn = 36'hE000;
+    slow_page = 36'hEF00;
+    between = 64 - entries;
+    split_rows = (entries - 64 % entries) % entries;
+    if (split_rows > between)
+      report_error($sformatf("stale piece: %0d slot entries leave too few rows between", entries));
+    for (int entry = 0; entry < 64; entry++) begin
+      wait_idle();
+      reset_engine();
+
+      // rows ahead, then the row that leaves its piece 1 slot in the entry
+      for (int r = 0; r < entry; r++)
+        send(load_packet(page_base(vpn + 36'd1) + 48'(r * 64), 0, 1, 64, r % 8));
+      send(load_packet(page_base(vpn) + 48'd32, 0, 1, 64, 0));
+
+      // rows that move the slot count on
+      for (int r = 0; r < between; r++) begin
+        if (r < split_rows)
+          send(load_packet(page_base(vpn + 36'd2) + 48'(r * 128 + 32), 0, 1, 64, r % 8));
+        else
+          send(load_packet(page_base(vpn + 36'd4) + 48'(r * 64), 0, 1, 64, r % 8));
+      end
+      wait_idle();
+
+      // every slot but one held on slow lines, then the split row in the same entry
+      l1_slow_ppn = default_ppn(0, slow_page);
+      l1_slow_extra = 60;
+      for (int done = 0; done < entries - 1; done += 16) begin
+        count = (entries - 1 - done < 16) ? entries - 1 - done : 16;
+        send(load_packet(page_base(slow_page) + 48'(done * 64), 64, count, 64, (done / 16) % 7));
+      end
+      send(load_packet(page_base(vpn + 36'd5) + 48'd32, 0, 1, 64, 7));
+      wait_idle();
+      l1_slow_ppn = '1;
+      l1_slow_extra = 0;
+      check_all($sformatf("split row behind a stale slot number in drain entry %0d", entry));
+      vpn += 36'd8;
+    end
+  endtask
+
   // replay of the reference model's cases
   logic [511:0] case_words [0:8191];
   logic [63:0] case_index [0:0];
@@ -2406,6 +2519,8 @@ module tma_tb;
       "mixed_rate": run_mixed_rate();
       "largest": run_largest();
       "join_drain": run_join_drain();
+      "lookahead_causes": run_lookahead_causes();
+      "stale_piece": run_stale_piece();
       default: report_error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2432,12 +2547,22 @@ module tma_tb;
 
     run_test(test_name);
 
-    // a second test in the same run, after a reset of the engine
+    // more tests in the same run, each after a reset of the engine
     if ($value$plusargs("then=%s", then_name)) begin
-      check_all(test_name);
-      $display("run %s", then_name);
-      reset_engine(8);
-      run_test(then_name);
+      string name;
+      name = "";
+      for (int i = 0; i <= then_name.len(); i++) begin
+        if (i < then_name.len() && then_name[i] != ",") begin
+          name = {name, then_name.substr(i, i)};
+        end else if (name.len() > 0) begin
+          check_all(test_name);
+          $display("run %s", name);
+          reset_engine(8);
+          run_test(name);
+          test_name = name;
+          name = "";
+        end
+      end
     end
 
     check_all("end of run");
