@@ -529,7 +529,8 @@ The floorplan's figure leaves out all that the layout adds after placement, whic
 was 1,455 um\ :sup:`2` in revision B, so it cannot stand for the signed-off design. The flow report
 gives the figure for every stage, and the flow check fails revision B's final layout above 66.00%.
 Release 1.2's revision B read 62.82% at the floorplan and 67.85% routed (run record "Area after the
-floorplan"), and release 1.4's reads 65.96% routed (run record "Release 1.4").
+floorplan"), and release 1.5's reads 62.48% at the floorplan and 65.68% routed (run record "Release
+1.5").
 
 The macros block M1 to M4, and M5 and M7 run vertically, so M6 is the only horizontal layer over a
 macro or the keep-out. The macros are therefore kept in compact arrays with channels running west
@@ -1027,12 +1028,13 @@ completion and every tile register write, and memory and the tile registers afte
 number above ``ENTRIES`` - 1, a load slot reused before its response, and a load with a store's
 mask or data. The walker model fails a request taken while a walk is outstanding. In every run the
 valid and ready outputs must be known after reset and low during it. A run is chosen with
-``+test``, and ``+then`` names a second test that follows in the same run after a reset of the
-engine. ``signoff run --only lock,design,bench`` runs all twelve, ``backpressure`` with seed 3 and
-``random`` with seed 7, and four of them with a second test: ``faults`` then ``walk_faults``,
-``tlb`` then ``replacement``, ``split`` then ``split_rate`` and ``slow_l1`` then ``mixed_rate``.
-The ``largest`` test needs the 56-slot build and runs only through ``make bench-largest``. The
-cases named in the table are those of the Design Review.
+``+test``, and ``+then`` names further tests that follow in the same run, each after a reset of
+the engine. ``signoff run --only lock,design,bench`` runs all twelve, ``backpressure`` with seed 3
+and ``random`` with seed 7, and four of them with further tests: ``faults`` then ``walk_faults``
+and ``lookahead_causes``, ``tlb`` then ``replacement``, ``split`` then ``split_rate`` and
+``stale_piece``, and ``slow_l1`` then ``mixed_rate``. The ``largest`` test needs the 56-slot build
+and runs only through ``make bench-largest``, and ``join_drain`` (design review L6), which fails,
+only through ``make bench-test``. The cases named in the table are those of the Design Review.
 
 .. list-table::
    :header-rows: 1
@@ -1066,6 +1068,12 @@ cases named in the table are those of the Design Review.
        byte 32 of a line, stride 128, so that every row is split, at every round trip from 1 to
        ``SLOTS``.
      - At least 990 lines per 1000 cycles at each round trip, counted as in ``mixed_rate``.
+   * - ``stale_piece``
+     - After ``split_rate``: for each of the drain table's 64 entries, after a reset, a split row in
+       the entry, 63 rows of which enough are split to bring the slot number of its piece 1 round to
+       the next split row's piece 0, slots filled on a slow page, and a split row in the same entry
+       whose piece 1 waits for a slot until piece 0's response.
+     - The row's data, which a response on the entry's stale slot number would corrupt.
    * - ``coalesce``
      - Loads and stores at strides 0, 16 and 32, overlapping rows in program order, loads and
        stores on one line in sequence, and stride-0 tiles at every round trip from 2 to 24. Split
@@ -1092,6 +1100,11 @@ cases named in the table are those of the Design Review.
        good, at walk latencies of 1, 2, 4, 8, 16 and 30.
      - Exactly one walk of the page for each tile (a store walk for a store), then the fault
        completion or done.
+   * - ``lookahead_causes``
+     - After ``walk_faults``: a store that faults on a cached entry without write permission, on
+       piece 0 or piece 1, at each of the eight lookahead positions, with 0 to 5 rows and then a
+       load behind it that waits for a slow walk of a write-only page and takes a read fault.
+     - The store's completion with the write cause, and one walk of the write-only page.
    * - ``tlb``
      - One walk for each missing page, 8 and 16 rows in one page (R16), the store walk rule (S5),
        an invalidation behind a stalled load (R9), address-space tags, 256 entries and eviction. A
@@ -1182,8 +1195,8 @@ is accepted, so that the first credit falls at a different point of the allocati
 Mutation and coverage
 ~~~~~~~~~~~~~~~~~~~~~
 
-Coverage and mutants are run with ``signoff run --only bench,coverage,mutants`` on the frozen RTL,
-with the command's own draw of mutants.
+Coverage and mutants are run with ``signoff run --only bench,coverage,mutants`` on release 1.5's
+RTL, with the command's own draw of mutants.
 
 .. list-table::
    :header-rows: 1
@@ -1193,20 +1206,22 @@ with the command's own draw of mutants.
      - Result
      - Limit
    * - Line coverage
-     - 99.8% (1,103 of 1,105)
+     - 99.8% (1,156 of 1,158)
      - 90%
    * - Branch coverage
-     - 99.5% (407 of 409)
+     - 99.8% (418 of 419)
      - 90%
    * - Mutants, all logic
-     - 27 of 30 caught, survivors 5, 26 and 27
+     - 27 of 30 caught, survivors 4, 26 and 27
      - 26 (85%)
    * - Mutants, control logic
-     - 20 of 20 caught
+     - 17 of 20 caught, survivors 94, 105 and 110
      - 14 (70%)
 
 Mutants that the command proves equivalent or sets aside by its rules are not counted. The table
-below gives every mutant that survived the first full pass, numbered as in the command's report.
+below gives every mutant that survived a first full pass, numbered as in the command's report of
+release 1.5 (the rows of mutants 4, 26 and 27 were first written at release 1.0, where they were
+numbered 5, 26 and 27).
 Each test that kills one was seen to fail on that mutant and to pass without it. The equivalence
 jobs compare a synthesis of the mutated RTL with the RTL from reset, with the macros compared at
 their pins, and are run by ``tools/mutant_equivalence.py``.
@@ -1218,7 +1233,7 @@ their pins, and are run by ``tools/mutant_equivalence.py``.
    * - Mutant
      - Location and change
      - Outcome
-   * - 5
+   * - 4
      - Row generator, ``pipeline_empty``: the term ``!row_valid`` held at 1.
      - Survives, not proved. The configuration barrier also needs the lookahead idle and its
        output register empty in this cycle and the one before. A row that the lookahead took in
@@ -1241,19 +1256,34 @@ their pins, and are run by ``tools/mutant_equivalence.py``.
        starts at 0 and its write pointer at 10, so entry 29 is written by a freed slot before the
        read pointer reaches it. Job ``tools/mutant_free_list.yaml`` found no relation between the
        registers within a budget of 40 minutes (no answer).
+   * - 14
+     - Lookahead, ``piece_cause``: the cause that a walk answer writes into entry 1 for a piece
+       without the permission goes to entry 3.
+     - Killed by the ``faults`` run's ``lookahead_causes`` test. A store faults on a cached entry
+       without write permission while a load behind it takes a read fault from a walk; the store's
+       completion reports the read cause that the load's answer wrote into its entry.
+   * - 21
+     - Drain, ``known_next``: a row's second piece counted as known before it is recorded (row 53).
+     - Killed by the ``split`` run's ``stale_piece`` test. Piece 1 of a split row in drain entry 53
+       waits for a slot until piece 0's response, which comes on the slot number that piece 1 of
+       the entry's last row used, and the row is written with the wrong line. The ``coalesce``
+       run's stale slot case, which killed this kind of mutant at release 1.4, does not reach it
+       with release 1.5's allocation timing.
+   * - 94
+     - Slot queue, line 539: ``first_valid`` held at 0 in ``issue_idle``, so a piece can take the
+       fast path while a request waits in the pick stage.
+     - Survives, not analysed. No run allocates a new slot with a credit in a cycle in which the
+       issue queue is empty and the pick stage holds a request.
    * - 105
      - Lookahead, line 559: the condition ``accept & (tail == i[2:0])`` inverted in the update of
        ``piece_replace`` of entry 4, piece 1, so a waiting store piece is not marked for
        replacement when a load walk of its page answers.
-     - Killed by the ``tlb`` run. A store crosses into a page whose load walk is out, the page is
-       moved as that walk starts, and the load after the store must read the moved page alone.
-       The mutant leaves the load's entry beside the store's and the load reads the line of both
-       page numbers ORed.
-   * - 106
-     - Drain, ``row_known[54]`` held at 1.
-     - Killed by the ``coalesce`` run. The split row behind a stale slot number in entry 54 takes
-       its second line from the next response, which belongs to another row, and writes the wrong
-       data.
+     - Survives, not analysed. The ``tlb`` run killed it at release 1.4; its case, a store that
+       crosses into a page whose load walk is out, now meets the refill records' clearing.
+   * - 110
+     - Slot queue, line 383: a store slot freed from the fast path or the staging read is not
+       marked invalid.
+     - Survives, not analysed. The slot stays valid and closed until it is allocated again.
 
 The testbench leaves some things to other checks or does not yet do them:
 
@@ -1267,6 +1297,7 @@ The testbench leaves some things to other checks or does not yet do them:
 * The protocol traces are reached by sweeping the first credit's delay, the round trip and the
   position in the drain's table. The testbench does not check that any one point of a sweep
   reproduces the cycles of the model's trace.
-* The stale slot test of the ``coalesce`` run relies on the slot queue handing freed slots out
-  again in the order of their responses, which the TMA Interface leaves free. With another order
-  the test still checks data but may no longer reach its case.
+* The stale slot test of the ``coalesce`` run and the ``stale_piece`` test rely on the slot queue
+  handing freed slots out again in the order of their responses, which the TMA Interface leaves
+  free. With another order the tests still check data but may no longer reach their case, and the
+  ``coalesce`` run's case is not reached with release 1.5's allocation timing.
