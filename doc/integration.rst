@@ -174,13 +174,13 @@ from the bumps to the block's pins within the rest of its budget.
    * - Block's own drop, revision B
      - 2.28% on VDD (14.4 mV), 1.86% on VSS (11.7 mV)
    * - Power at SS on the workload (estimate)
-     - revision A 266.4 mW, revision B 265.7 mW, of which 231.0 mW in the macros
+     - revision A 265.9 mW, revision B 265.7 mW, of which 231.0 mW in the macros
    * - Current at SS (estimate)
-     - 423 mA on each rail (the larger power over 0.63 V)
+     - 422 mA on each rail (the larger power over 0.63 V)
 
 The power and current are estimates, because the SRAM macros' share comes from their typical
 view and their stated figures (1.5 mW for each 32x46 macro and 3 mW for each 64x64 macro). The
-drop and power figures are those of the release 1.4 run at 8ec3f7b (run record "Release 1.4").
+drop and power figures are those of the release 1.5 run at 9177797 (run record "Release 1.5").
 
 Clocks, scan and reset
 ----------------------
@@ -217,7 +217,7 @@ tester's shift clock ahead of the block, so each mode has one clock on ``clk``.
      - Synchronous reset, 300 ps budget.
      - 2 ns budget.
 
-The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,457 or 1,458 flip-flops
+The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,459 or 1,460 flip-flops
 each. The scan flip-flops have only an inverted output, so a chain may invert its data. Each
 revision's ``tma_chains.csv`` describes its chains as stitched in its routed netlist: for each chain
 its ports, length, first flip-flop (next to ``scan_in``) and last, whether it inverts, and the leaf
@@ -229,8 +229,8 @@ through every chain in simulation. The 44 spare flip-flops are on no chain.
 ``scan_en`` reaches the scan enable pins of every flip-flop and clock gate through a buffer tree.
 Each revision's ``tma_scan_enable.csv`` gives its insertion delay from the port to those pins and
 the slowest transition there, at SS (0.63 V, 100 C) on the routed layout's extraction, with the 5%
-late derate and the shift constraints' driver on the port (views of the release 1.4 run at
-8ec3f7b):
+late derate and the shift constraints' driver on the port (views of the release 1.5 run at
+9177797):
 
 .. list-table::
    :header-rows: 1
@@ -241,13 +241,13 @@ late derate and the shift constraints' driver on the port (views of the release 
      - Insertion delay, clock gates
      - Slowest transition, flip-flops and clock gates
    * - Revision A
-     - 177.6 to 474.3 ps, mean 323.9 ps (23,324 pins)
-     - 262.2 to 402.3 ps, mean 341.3 ps (210 pins)
-     - 158.7 and 165.9 ps
+     - 196.1 to 431.0 ps, mean 327.4 ps (23,356 pins)
+     - 272.9 to 427.5 ps, mean 318.2 ps (210 pins)
+     - 211.0 and 155.5 ps
    * - Revision B
-     - 147.5 to 409.8 ps, mean 312.3 ps (23,324 pins)
-     - 229.4 to 384.2 ps, mean 307.3 ps (210 pins)
-     - 162.5 and 158.3 ps
+     - 188.4 to 425.0 ps, mean 314.5 ps (23,356 pins)
+     - 240.4 to 401.5 ps, mean 292.7 ps (210 pins)
+     - 177.6 and 174.2 ps
 
 The top must let ``scan_en`` settle over the slowest of these before the first capture or shift
 edge after it changes; the shift views carry its setup and hold at the block's pins.
@@ -310,15 +310,15 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - TT
      - FF
    * - Revision A
-     - 293.1 ps
-     - 222.3 ps
-     - 182.1 ps
-   * - Revision B
      - 281.5 ps
-     - 215.7 ps
-     - 178.7 ps
+     - 214.5 ps
+     - 176.8 ps
+   * - Revision B
+     - 280.9 ps
+     - 212.6 ps
+     - 174.1 ps
 
-The arrivals are those of the views of the release 1.4 run at 8ec3f7b. The registers on port paths
+The arrivals are those of the views of the release 1.5 run at 9177797. The registers on port paths
 lie within 30 ps of the mean at every corner.
 
 Each port has a buffer inside the block. Inputs that feed only flip-flop data inputs have a delay
@@ -416,8 +416,8 @@ most, which is well under the 9.5 ps of hold margin that the block is routed wit
 by 1% of the period (8.33 ps) at most. For revision B the check also compares its pin table with
 revision A's.
 
-The figures below are from the views built and checked in the release checkout of 8ec3f7b
-(run record "Release 1.4"). Every check passed in both revisions. The largest differences of the
+The figures below are from the views built and checked in the release checkout of 9177797
+(run record "Release 1.5"). Every check passed in both revisions. The largest differences of the
 model from the block, in ps, over the sampled arcs (``make handoff-check``; 28 arcs in the
 functional mode and 40 in shift) and over every port (``make handoff-check-all``; 10,268 arcs a
 view):
@@ -432,65 +432,65 @@ view):
      - Every port, optimistic
      - Every port, pessimistic
    * - A, functional, SS
-     - 0.08
-     - 0.81
-     - 0.43 (l1_rsp_data[100] hold rise)
-     - 0.92 (l1_req_data[0] early fall)
+     - 0.07
+     - 0.75
+     - 0.15 (l1_rsp_data[67] setup fall)
+     - 0.91 (l1_req_data[45] early fall)
    * - A, functional, TT
-     - 0.05
-     - 0.47
-     - 0.24 (l1_rsp_data[293] hold fall)
-     - 0.66 (l1_req_data[74] late rise)
+     - 0.10
+     - 0.50
+     - 0.15 (l1_req_data[214] early rise)
+     - 0.66 (trf_wr_data[453] late rise)
    * - A, functional, FF
-     - 0.06
-     - 0.56
-     - 0.18 (l1_rsp_data[118] hold fall)
-     - 0.60 (l1_req_data[243] late rise)
+     - 0.09
+     - 0.60
+     - 0.14 (cpl_mask[13] early rise)
+     - 0.68 (l1_req_data[129] late rise)
    * - A, shift, SS
-     - 0.14
-     - 0.81
-     - 0.43 (l1_rsp_data[100] hold rise)
-     - 0.92 (l1_req_data[0] early fall)
+     - 0.17
+     - 0.75
+     - 0.17 (scan_en setup fall)
+     - 0.91 (l1_req_data[45] early fall)
    * - A, shift, TT
-     - 0.05
-     - 0.47
-     - 0.24 (l1_rsp_data[293] hold fall)
-     - 0.66 (l1_req_data[74] late rise)
+     - 0.10
+     - 0.50
+     - 0.15 (l1_req_data[214] early rise)
+     - 0.66 (trf_wr_data[453] late rise)
    * - A, shift, FF
-     - 0.06
-     - 0.56
-     - 0.18 (l1_rsp_data[118] hold fall)
-     - 0.60 (l1_req_data[45] late rise)
+     - 0.09
+     - 0.60
+     - 0.14 (cpl_mask[13] early rise)
+     - 0.69 (l1_req_data[129] late rise)
    * - B, functional, SS
-     - 0.11
-     - 0.82
-     - 0.19 (trf_rd_data[495] hold rise)
-     - 0.88 (ptw_req_vpn[4] early fall)
+     - 0.20
+     - 0.93
+     - 0.25 (l1_rsp_data[370] hold rise)
+     - 0.97 (l1_req_mask[57] early fall)
    * - B, functional, TT
-     - 0.08
-     - 0.55
-     - 0.17 (l1_rsp_data[313] hold fall)
-     - 0.56 (l1_req_data[24] late rise)
+     - 0.14
+     - 0.33
+     - 0.18 (trf_rd_data[488] hold fall)
+     - 0.52 (l1_req_mask[11] late rise)
    * - B, functional, FF
-     - 0.08
-     - 0.54
-     - 0.13 (l1_rsp_data[54] hold fall)
-     - 0.61 (l1_req_data[5] late rise)
+     - 0.07
+     - 0.45
+     - 0.11 (trf_wr_ready setup rise)
+     - 0.60 (scan_out[6] late fall)
    * - B, shift, SS
-     - 0.11
-     - 0.82
-     - 0.19 (trf_rd_data[495] hold rise)
-     - 0.88 (ptw_req_vpn[4] early fall)
+     - 0.20
+     - 0.93
+     - 0.25 (l1_rsp_data[370] hold rise)
+     - 0.97 (l1_req_mask[57] early fall)
    * - B, shift, TT
-     - 0.08
-     - 0.55
-     - 0.17 (l1_rsp_data[313] hold fall)
-     - 0.56 (l1_req_data[24] late rise)
+     - 0.14
+     - 0.33
+     - 0.18 (trf_rd_data[488] hold fall)
+     - 0.52 (l1_req_mask[11] late rise)
    * - B, shift, FF
-     - 0.08
-     - 0.54
-     - 0.13 (l1_rsp_data[54] hold fall)
-     - 0.62 (trf_wr_data[400] late fall)
+     - 0.07
+     - 0.47
+     - 0.11 (trf_wr_ready setup rise)
+     - 0.60 (scan_out[6] late fall)
 
 At release 1.1 both revisions' functional views were optimistic on the setup of ``dsp_valid`` by
 up to 11.98 ps, and over every port revision A's was 8.36 ps pessimistic on the setup of

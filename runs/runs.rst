@@ -276,9 +276,28 @@ that changed the design or the flow are beside this table.
    * - release 1.4, both revisions with ``--release`` from a clean checkout, SIGNOFF PASS
      - 8ec3f7b
      - GDS, sign-off, hand-off views
-     - +45.2 (A), B_SETUP (B) (sign-off)
-     - +5.8 (A), B_HOLD (B) (sign-off)
+     - +45.2 (A), +42.0 (B) (sign-off)
+     - +5.8 (A), +6.6 (B) (sign-off)
      - 0 (555 (A) and 151 (B) entries in the congestion report)
      - 0
-     - 14,090 (A), 13,993 (B) (sign-off); A_CELLS (A), B_CELLS (B) cells; 62.89% and 65.96% routed
+     - 14,090 (A), 13,993 (B) (sign-off); 89,512 (A), 88,355 (B) cells; 62.89% and 65.96% routed
      - Release 1.4
+   * - release 1.5 trials, both revisions: the mended RTL in stages, synthesis at the default and
+       high effort, revision B's placement without buffering and without output port buffers
+     - c362f86 to 43151c3, RTL, synthesis and flow changed
+     - GDS
+     - +11.0 to +40.5 (A), +12.7 to +36.0 (B) (flow)
+     - +9.5 to +9.6 (flow)
+     - 0
+     - 0
+     - revision A at 62.44% to 63.19%, revision B at 65.55% to 66.51% routed
+     - Release 1.5
+   * - release 1.5, both revisions with ``--release`` from a clean checkout
+     - 9177797
+     - GDS, sign-off, hand-off views
+     - +53.9 (A), +43.5 (B) (sign-off)
+     - +6.1 (A), +6.0 (B) (sign-off)
+     - 0 (80 (A) and 182 (B) entries in the congestion report)
+     - 0
+     - 13,954 (A), 13,914 (B) (sign-off); 86,357 (A), 86,056 (B) cells; 62.44% and 65.68% routed
+     - Release 1.5
