@@ -90,6 +90,12 @@ module tma_drain (
   logic [63:0]  first_older;
   logic [63:0]  first_any;
   logic [63:0]  chosen;
+  logic         any_candidate;
+  logic         direct;
+  logic         direct_pick;
+  logic [5:0]   open_merge0;
+  logic [5:0]   open_slot0;
+  logic         open_arrived0;
   logic [5:0]   read_choice [64];
   logic [5:0]   read_older;
   logic [5:0]   read_any;
@@ -170,7 +176,8 @@ module tma_drain (
       valid_next[row] = create[row] || (row_valid[row] && !(done_valid && done_row == 6'(row)));
       complete_next[row] = valid_next[row] && arrived0_next[row] && (arrived1_next[row] || (create[row] ? !piece_split : !row_split[row])) && known_next[row];
       launch_fail[row] = launch_valid && !launch_ok && first_row == 6'(row);
-      launched_next[row] = !create[row] && ((pick && chosen[row]) || (row_launched[row] && !launch_fail[row] && !(bounce && stage2_row == 6'(row))));
+      launched_next[row] = (pick && chosen[row]) || (direct_pick && (create[row] || extend[row]))
+                           || (!create[row] && row_launched[row] && !launch_fail[row] && !(bounce && stage2_row == 6'(row)));
       blocked_next[row] = !create[row] && (launch_fail[row] || (row_blocked[row] && !write_ok_changed));
     end
   end
@@ -289,6 +296,19 @@ module tma_drain (
   always_ff @(posedge clk) begin
     if (piece_valid && piece_first) begin
       open_row <= tail[5:0];
+      open_slot0 <= piece_slot;
+      open_merge0 <= piece_merge;
+    end
+  end
+
+  // piece 0 of the open row has its line
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_arrived0 <= 1'b0;
+    end else if (piece_valid && piece_first) begin
+      open_arrived0 <= piece_arrived || piece_hit;
+    end else if (response_valid && response_slot == open_slot0) begin
+      open_arrived0 <= 1'b1;
     end
   end
 
@@ -317,7 +337,13 @@ module tma_drain (
   assign first_older = candidate_older & (~candidate_older + 64'd1);
   assign first_any = row_candidate & (~row_candidate + 64'd1);
   assign chosen = any_older ? first_older : first_any;
-  assign pick = (|row_candidate) && !second_read && !hold;
+  assign any_candidate = |row_candidate;
+
+  // a piece that joined its slot in the response cycle is recorded a cycle after the response snoop,
+  // so a row that it completes is picked from the piece register, with its line on the bypass
+  assign direct = piece_valid && piece_arrived && piece_last && (piece_first ? !piece_split : open_arrived0);
+  assign pick = (any_candidate || direct) && !second_read && !hold;
+  assign direct_pick = pick && !any_candidate;
 
   // merge entry to read, selected one-hot from both halves
   always_comb begin
@@ -335,7 +361,7 @@ module tma_drain (
     end
   end
 
-  assign pick_entry = any_older ? read_older : read_any;
+  assign pick_entry = !any_candidate ? open_merge0 : any_older ? read_older : read_any;
 
   always_comb begin
     pick_row = 6'd0;
@@ -355,6 +381,16 @@ module tma_drain (
       pick_ctx = pick_ctx | ({3{chosen[row]}} & row_ctx[row]);
       pick_index = pick_index | ({4{chosen[row]}} & row_index[row]);
       pick_offset = pick_offset | ({6{chosen[row]}} & row_offset[row]);
+    end
+    if (!any_candidate) begin
+      pick_row = piece_first ? tail[5:0] : open_row;
+      pick_split = !piece_first;
+      pick_fresh = 1'b1;
+      pick_fresh_second = !piece_first;
+      pick_merge1 = piece_merge;
+      pick_ctx = piece_ctx;
+      pick_index = piece_index;
+      pick_offset = piece_offset;
     end
   end
 
