@@ -108,6 +108,8 @@ module tma_tb;
   logic l1_hold = 1'b0;
   logic [39:0] l1_slow_ppn = '1;
   int l1_slow_extra = 0;
+  logic [45:0] l1_slow_lines [0:1] = '{default: '1};
+  int l1_slow_line_extra = 0;
   int walk_latency = 4;
   int walk_jitter = 0;
   int walk_ready = 100;
@@ -189,6 +191,8 @@ module tma_tb;
     .hold_credits(l1_hold),
     .slow_ppn(l1_slow_ppn),
     .slow_extra(l1_slow_extra),
+    .slow_lines(l1_slow_lines),
+    .slow_line_extra(l1_slow_line_extra),
     .entries(entries),
     .l1_req_valid(l1_req_valid),
     .l1_req_store(l1_req_store),
@@ -286,6 +290,7 @@ module tma_tb;
   int unsigned response_edge [logic [45:0]];
   int unsigned drain_latency_max = 0;
   int unsigned drain_latency_rows = 0;
+  string latency_label = "";
   logic measuring = 1'b0;
   int unsigned request_edges [$];
   logic capturing = 1'b0;
@@ -581,8 +586,8 @@ module tma_tb;
       if (latency > drain_latency_max)
         drain_latency_max = latency;
       if (last == 0 || latency > 6)
-        report_error($sformatf("register %0d row %0d written %0d cycles after its last line response",
-                               trf_wr_treg, trf_wr_row, latency));
+        report_error($sformatf("register %0d row %0d written %0d cycles after its last line response%s",
+                               trf_wr_treg, trf_wr_row, latency, latency_label == "" ? "" : {", ", latency_label}));
     end
   endfunction
 
@@ -2217,28 +2222,84 @@ module tma_tb;
     check_all("largest");
   endtask
 
-  // a second load of one line, sent 0 to 15 cycles after the first, with the drain bound checked;
-  // where it joins the first's slot in the response cycle its row is written 7 cycles after the
-  // response. Not a sign-off run: make bench-test BENCH_TEST=join_drain
+  // a row B that is complete on a line response while the older row A on that line still waits for
+  // a slow line, so the drain bound holds for B, and for A once its slow line returns. B lies in one
+  // line, or is split over the lines of two such rows. It is accepted 1 to R + 7 cycles after the
+  // last of them at round trips R of 2, 4 and 8, which takes in the cycles where its pieces join the
+  // slots of A as their responses arrive.
   task automatic run_join_drain();
     packet_t packet;
     logic [47:0] region;
+    logic [47:0] line;
+    string shape;
+    int block;
+    int offset;
+    int joins;
+    logic joined;
+    int unsigned rows_before;
 
     region = 48'h0000_0600_0000;
-    rate_setup(region, 2);
-    for (int trip = 4; trip <= 8; trip += 4) begin
-      l1_round_trip = trip;
-      for (int delay = 0; delay < 16; delay++) begin
-        packet = load_packet(region + 48'((trip * 16 + delay) * 128), 0, 1, 64, 0);
-        packet.check_latency = 1'b1;
-        send(packet);
-        wait_cycles(delay);
-        packet = load_packet(region + 48'((trip * 16 + delay) * 128), 0, 1, 64, 1);
-        packet.check_latency = 1'b1;
-        send(packet);
-        wait_idle();
+    rate_setup(region, 5);
+    rows_before = drain_latency_rows;
+    block = 0;
+    for (int split = 0; split < 2; split++)
+      for (int trip = 2; trip <= 8; trip *= 2) begin
+        l1_round_trip = trip;
+        l1_slow_line_extra = 60 - trip;
+        joins = 0;
+        joined = 1'b0;
+        for (int gap = 0; gap <= trip + 6; gap++) begin
+          // lines X - 1 to X + 2 of a block of four
+          line = region + 48'(block * 256 + 64);
+          block++;
+          if (split == 0) begin
+            shape = "row on one line";
+            l1_slow_lines[0] = line_of(line + 64);
+            l1_slow_lines[1] = '1;
+            packet = load_packet(line + 32, 0, 1, 64, 0);
+            packet.check_latency = 1'b1;
+            send(packet);
+            packet = load_packet(line, 0, 1, 8, 1);
+            offset = gap + 1;
+          end else begin
+            shape = "split row";
+            l1_slow_lines[0] = line_of(line - 64);
+            l1_slow_lines[1] = line_of(line + 128);
+            packet = load_packet(line - 32, 0, 1, 64, 0);
+            packet.check_latency = 1'b1;
+            send(packet);
+            packet = load_packet(line + 96, 0, 1, 64, 2);
+            packet.check_latency = 1'b1;
+            send(packet);
+            packet = load_packet(line + 32, 0, 1, 64, 1);
+            offset = gap + 2;
+          end
+          packet.gap = 8'(gap);
+          packet.check_latency = 1'b1;
+          latency_label = $sformatf("%s, round trip %0d, B accepted %0d cycles after the first row", shape, trip,
+                                    offset);
+          request_lines.delete();
+          capturing = 1'b1;
+          send(packet);
+          wait_idle();
+          capturing = 1'b0;
+          joined = request_lines.size() == (split ? 4 : 2);
+          if (joined)
+            joins++;
+        end
+
+        // the sweep must cross the last cycle in which B can join
+        $display("join_drain: %s at round trip %0d, B joined in %0d of %0d trials", shape, trip, joins, trip + 7);
+        if (joins == 0 || joined)
+          report_error($sformatf("join drain: %s at round trip %0d, the sweep misses the last cycle of a join", shape,
+                                 trip));
       end
-    end
+    latency_label = "";
+    l1_slow_lines = '{default: '1};
+    l1_slow_line_extra = 0;
+    l1_round_trip = 8;
+    l1_depth = 64;
+    $display("join_drain: drain bound checked on %0d rows", drain_latency_rows - rows_before);
     check_all("join drain");
   endtask
 

@@ -14,6 +14,8 @@ module tma_tb_l1
   input logic hold_credits,
   input logic [39:0] slow_ppn,
   input int slow_extra,
+  input logic [45:0] slow_lines [0:1],
+  input int slow_line_extra,
   input int entries,
 
   input logic l1_req_valid,
@@ -108,6 +110,8 @@ module tma_tb_l1
             latency += int'(random_value() % 64'(jitter + 1));
           if (l1_req_addr[45:6] == slow_ppn)
             latency += slow_extra;
+          if (l1_req_addr == slow_lines[0] || l1_req_addr == slow_lines[1])
+            latency += slow_line_extra;
           if (latency < 1)
             latency = 1;
           slot_busy[l1_req_slot] = 1'b1;
