@@ -10,6 +10,8 @@ change, and a revision B layout built with it (rows K2 to K7); row K1 is the haz
 schedule opened, found by the collision check before the review. The mends of release 1.5 (rows L1
 to L5, faults found by driving release 1.4 at its ports) change the plan's allocation and fast-path
 rules, and were reviewed with the requirements, the plan, the change and its RTL (rows L6 and L7).
+Release 1.6 mends the fault of row L6 in the drain alone, and leaves the slot, merge entry and row
+counts and the allocation rules as they were.
 Each row gives a failing case that was shown on the plan, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their ``+test`` argument, model
 runs by their make target, and flow runs by their stage.
@@ -373,13 +375,16 @@ runs by their make target, and flow runs by their stage.
        that an unseen refill writes; such a store refills by round robin.
      - ``replacement``
    * - L6
-     - A load row whose last piece joins a slot in the slot's response cycle is recorded a cycle
-       later and written 7 cycles after the response, one over the 6-cycle bound, with no older row
-       competing. This holds in every release since 1.0.
+     - A load row whose last piece joins a slot in the slot's response cycle is recorded in the drain
+       a cycle after the response snoop, so it reads its line from the merge buffer: it is written
+       7 cycles after the response, and a split row whose pieces both join so 8 cycles, over the
+       6-cycle bound with no older row competing.
      - Minor
-     - Not mended in release 1.5, which mends only the faults L1 to L5; listed as open in the
-       README.
-     - ``join_drain`` (fails; not a sign-off run)
+     - Release 1.6 picks a row that such a piece completes straight from the drain's piece
+       register, with the joined line on the bypass and piece 0 of a split row read in the same
+       cycle, so both shapes are written 6 cycles after the last response. A table row that is a
+       candidate goes first, as an older complete row.
+     - ``join_drain`` (after ``coalesce``)
    * - L7
      - The Interface said a store piece joins the youngest store request for its line until that
        request is picked for issue, and the Specification that a store slot closes in its pick

@@ -174,13 +174,13 @@ from the bumps to the block's pins within the rest of its budget.
    * - Block's own drop, revision B
      - 2.28% on VDD (14.4 mV), 1.86% on VSS (11.7 mV)
    * - Power at SS on the workload (estimate)
-     - revision A 265.9 mW, revision B 265.7 mW, of which 231.0 mW in the macros
+     - revision A 266.0 mW, revision B 266.1 mW, of which 231.0 mW in the macros
    * - Current at SS (estimate)
      - 422 mA on each rail (the larger power over 0.63 V)
 
 The power and current are estimates, because the SRAM macros' share comes from their typical
 view and their stated figures (1.5 mW for each 32x46 macro and 3 mW for each 64x64 macro). The
-drop and power figures are those of the release 1.5 run at 9177797 (run record "Release 1.5").
+drop and power figures are those of the release 1.6 run at 9bd6b02 (run record "Release 1.6").
 
 Clocks, scan and reset
 ----------------------
@@ -229,8 +229,8 @@ through every chain in simulation. The 44 spare flip-flops are on no chain.
 ``scan_en`` reaches the scan enable pins of every flip-flop and clock gate through a buffer tree.
 Each revision's ``tma_scan_enable.csv`` gives its insertion delay from the port to those pins and
 the slowest transition there, at SS (0.63 V, 100 C) on the routed layout's extraction, with the 5%
-late derate and the shift constraints' driver on the port (views of the release 1.5 run at
-9177797):
+late derate and the shift constraints' driver on the port (views of the release 1.6 run at
+9bd6b02):
 
 .. list-table::
    :header-rows: 1
@@ -241,13 +241,13 @@ late derate and the shift constraints' driver on the port (views of the release 
      - Insertion delay, clock gates
      - Slowest transition, flip-flops and clock gates
    * - Revision A
-     - 196.1 to 431.0 ps, mean 327.4 ps (23,356 pins)
-     - 272.9 to 427.5 ps, mean 318.2 ps (210 pins)
-     - 211.0 and 155.5 ps
+     - 131.9 to 482.8 ps, mean 328.9 ps (23,369 pins)
+     - 176.4 to 479.8 ps, mean 296.2 ps (210 pins)
+     - 188.2 and 146.5 ps
    * - Revision B
-     - 188.4 to 425.0 ps, mean 314.5 ps (23,356 pins)
-     - 240.4 to 401.5 ps, mean 292.7 ps (210 pins)
-     - 177.6 and 174.2 ps
+     - 205.0 to 471.8 ps, mean 348.0 ps (23,369 pins)
+     - 252.4 to 469.0 ps, mean 316.6 ps (210 pins)
+     - 159.3 and 158.0 ps
 
 The top must let ``scan_en`` settle over the slowest of these before the first capture or shift
 edge after it changes; the shift views carry its setup and hold at the block's pins.
@@ -310,15 +310,15 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - TT
      - FF
    * - Revision A
-     - 281.5 ps
-     - 214.5 ps
-     - 176.8 ps
+     - 273.1 ps
+     - 208.1 ps
+     - 171.5 ps
    * - Revision B
-     - 280.9 ps
-     - 212.6 ps
-     - 174.1 ps
+     - 284.6 ps
+     - 217.6 ps
+     - 180.3 ps
 
-The arrivals are those of the views of the release 1.5 run at 9177797. The registers on port paths
+The arrivals are those of the views of the release 1.6 run at 9bd6b02. The registers on port paths
 lie within 30 ps of the mean at every corner.
 
 Each port has a buffer inside the block. Inputs that feed only flip-flop data inputs have a delay
@@ -416,8 +416,8 @@ most, which is well under the 9.5 ps of hold margin that the block is routed wit
 by 1% of the period (8.33 ps) at most. For revision B the check also compares its pin table with
 revision A's.
 
-The figures below are from the views built and checked in the release checkout of 9177797
-(run record "Release 1.5"). Every check passed in both revisions. The largest differences of the
+The figures below are from the views built and checked in the release checkout of 9bd6b02
+(run record "Release 1.6"). Every check passed in both revisions. The largest differences of the
 model from the block, in ps, over the sampled arcs (``make handoff-check``; 28 arcs in the
 functional mode and 40 in shift) and over every port (``make handoff-check-all``; 10,268 arcs a
 view):
@@ -433,64 +433,64 @@ view):
      - Every port, pessimistic
    * - A, functional, SS
      - 0.07
-     - 0.75
-     - 0.15 (l1_rsp_data[67] setup fall)
-     - 0.91 (l1_req_data[45] early fall)
+     - 0.80
+     - 0.19 (l1_rsp_data[163] hold rise)
+     - 0.91 (l1_req_data[198] early fall)
    * - A, functional, TT
-     - 0.10
-     - 0.50
-     - 0.15 (l1_req_data[214] early rise)
-     - 0.66 (trf_wr_data[453] late rise)
+     - 0.06
+     - 0.32
+     - 0.13 (l1_rsp_data[31] setup rise)
+     - 0.64 (l1_req_data[55] late rise)
    * - A, functional, FF
-     - 0.09
-     - 0.60
-     - 0.14 (cpl_mask[13] early rise)
-     - 0.68 (l1_req_data[129] late rise)
-   * - A, shift, SS
-     - 0.17
-     - 0.75
-     - 0.17 (scan_en setup fall)
-     - 0.91 (l1_req_data[45] early fall)
-   * - A, shift, TT
-     - 0.10
+     - 0.08
      - 0.50
-     - 0.15 (l1_req_data[214] early rise)
-     - 0.66 (trf_wr_data[453] late rise)
-   * - A, shift, FF
-     - 0.09
-     - 0.60
-     - 0.14 (cpl_mask[13] early rise)
-     - 0.69 (l1_req_data[129] late rise)
-   * - B, functional, SS
-     - 0.20
-     - 0.93
-     - 0.25 (l1_rsp_data[370] hold rise)
-     - 0.97 (l1_req_mask[57] early fall)
-   * - B, functional, TT
+     - 0.12 (l1_rsp_data[54] setup rise)
+     - 0.63 (l1_req_mask[31] late rise)
+   * - A, shift, SS
      - 0.14
-     - 0.33
-     - 0.18 (trf_rd_data[488] hold fall)
-     - 0.52 (l1_req_mask[11] late rise)
+     - 0.80
+     - 0.19 (l1_rsp_data[163] hold rise)
+     - 0.91 (l1_req_data[198] early fall)
+   * - A, shift, TT
+     - 0.11
+     - 0.42
+     - 0.13 (l1_rsp_data[31] setup rise)
+     - 0.64 (l1_req_data[55] late rise)
+   * - A, shift, FF
+     - 0.08
+     - 0.55
+     - 0.12 (l1_rsp_data[54] setup rise)
+     - 0.63 (l1_req_mask[31] late rise)
+   * - B, functional, SS
+     - 0.10
+     - 0.72
+     - 0.22 (l1_rsp_data[79] setup fall)
+     - 0.97 (l1_req_mask[34] early fall)
+   * - B, functional, TT
+     - 0.07
+     - 0.64
+     - 0.22 (l1_req_data[81] early fall)
+     - 0.77 (l1_req_mask[9] late rise)
    * - B, functional, FF
      - 0.07
-     - 0.45
-     - 0.11 (trf_wr_ready setup rise)
-     - 0.60 (scan_out[6] late fall)
+     - 0.55
+     - 0.15 (l1_req_data[27] early fall)
+     - 0.65 (l1_req_mask[33] late rise)
    * - B, shift, SS
-     - 0.20
-     - 0.93
-     - 0.25 (l1_rsp_data[370] hold rise)
-     - 0.97 (l1_req_mask[57] early fall)
+     - 0.18
+     - 0.72
+     - 0.22 (l1_rsp_data[79] setup fall)
+     - 0.97 (l1_req_mask[34] early fall)
    * - B, shift, TT
-     - 0.14
-     - 0.33
-     - 0.18 (trf_rd_data[488] hold fall)
-     - 0.52 (l1_req_mask[11] late rise)
+     - 0.07
+     - 0.64
+     - 0.23 (l1_req_data[81] early fall)
+     - 0.77 (l1_req_mask[9] late rise)
    * - B, shift, FF
      - 0.07
-     - 0.47
-     - 0.11 (trf_wr_ready setup rise)
-     - 0.60 (scan_out[6] late fall)
+     - 0.55
+     - 0.15 (l1_req_data[27] early fall)
+     - 0.64 (l1_req_mask[33] late rise)
 
 At release 1.1 both revisions' functional views were optimistic on the setup of ``dsp_valid`` by
 up to 11.98 ps, and over every port revision A's was 8.36 ps pessimistic on the setup of

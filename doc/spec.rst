@@ -82,11 +82,13 @@ held is loaded into the L1 request register in its allocation cycle. Otherwise r
 the issue queue, a pick stage and a staging read stage. Returned lines are registered and written to
 the merge buffer. The drain picks the oldest complete row whose tile register row is free in the
 scoreboard, reads the merge buffer for the row's other piece, rotates the row into place in two
-stages, and writes it to the tile register file from its output register. The piece that completes
-a row is taken from the response register straight into the aligner, so a split row does not need
-two reads of the merge buffer. From the last piece of a load row on ``l1_rsp_valid`` to that row's
-``trf_wr_valid`` takes at most 6 cycles when ``trf_wr_ready`` is 1 and no older complete row
-competes.
+stages, and writes it to the tile register file from its output register. The line of the piece
+that completes a row goes from the merge write register straight into the aligner, so a split row
+does not need two reads of the merge buffer. A piece that joins its slot while the slot's response
+is in the response register reaches the drain a cycle after the response, so a row that it completes
+is picked from the drain's piece register in that cycle instead of from the row table. From the last
+piece of a load row on ``l1_rsp_valid`` to that row's ``trf_wr_valid`` takes at most 6 cycles when
+``trf_wr_ready`` is 1 and no older complete row competes, whether its pieces allocated or joined.
 
 A store row waits in the queue until both pieces have translated and the scoreboard allows the
 read. It then reads its tile register row, rotates it to line position with the byte masks of
@@ -481,7 +483,8 @@ every other entry. A row of the drain's 64-row table is taken when the row's fir
 and released with its merge entries, and it is reused R + 8 cycles after the row's last piece
 allocates. At one line a cycle the 64 entries and the 64 rows therefore cover every round trip up to
 56 cycles, the top of the accepted slot range. Pieces that join a slot share its entry, and stores
-take none. The staging buffer's 64 entries are indexed by slot number and cover up to 62 slots, more
+take none. A row whose last piece joins in the slot's response cycle also lands 6 cycles after
+that response without contention, so a shared entry is released no later than an entry of its own. The staging buffer's 64 entries are indexed by slot number and cover up to 62 slots, more
 than the 58 of the largest build.
 
 A command context is held from acceptance to completion. At one tile per 16 cycles, eight contexts
@@ -529,8 +532,8 @@ The floorplan's figure leaves out all that the layout adds after placement, whic
 was 1,455 um\ :sup:`2` in revision B, so it cannot stand for the signed-off design. The flow report
 gives the figure for every stage, and the flow check fails revision B's final layout above 66.00%.
 Release 1.2's revision B read 62.82% at the floorplan and 67.85% routed (run record "Area after the
-floorplan"), and release 1.5's reads 62.48% at the floorplan and 65.68% routed (run record "Release
-1.5").
+floorplan"), and release 1.6's reads 62.60% at the floorplan and 65.92% routed (run record "Release
+1.6").
 
 The macros block M1 to M4, and M5 and M7 run vertically, so M6 is the only horizontal layer over a
 macro or the keep-out. The macros are therefore kept in compact arrays with channels running west
@@ -1021,7 +1024,8 @@ Verification
 ------------
 
 The self-checking testbench drives ``tma`` at its ports as the TMA Interface gives them. It models
-dispatch, the L1 (round trip, jitter, credit gaps and buffer depth), the page walker (latency and
+dispatch, the L1 (round trip, jitter, credit gaps, buffer depth, and a slow page or two slow
+lines), the page walker (latency and
 ready rate, with the page table read as it takes a request) and the tile register file (ready rate
 on both ports). A reference inside the testbench advances in dispatch order and checks every
 completion and every tile register write, and memory and the tile registers after each step. The L1 model fails a request sent without a credit, a slot
@@ -1030,11 +1034,11 @@ mask or data. The walker model fails a request taken while a walk is outstanding
 valid and ready outputs must be known after reset and low during it. A run is chosen with
 ``+test``, and ``+then`` names further tests that follow in the same run, each after a reset of
 the engine. ``signoff run --only lock,design,bench`` runs all twelve, ``backpressure`` with seed 3
-and ``random`` with seed 7, and four of them with further tests: ``faults`` then ``walk_faults``
+and ``random`` with seed 7, and five of them with further tests: ``faults`` then ``walk_faults``
 and ``lookahead_causes``, ``tlb`` then ``replacement``, ``split`` then ``split_rate`` and
-``stale_piece``, and ``slow_l1`` then ``mixed_rate``. The ``largest`` test needs the 56-slot build
-and runs only through ``make bench-largest``, and ``join_drain`` (design review L6), which fails,
-only through ``make bench-test``. The cases named in the table are those of the Design Review.
+``stale_piece``, ``slow_l1`` then ``mixed_rate``, and ``coalesce`` then ``join_drain``. The
+``largest`` test needs the 56-slot build and runs only through ``make bench-largest``. The cases
+named in the table are those of the Design Review.
 
 .. list-table::
    :header-rows: 1
@@ -1082,8 +1086,17 @@ only through ``make bench-test``. The cases named in the table are those of the 
        positions with the next response on the slot number that piece 1 of the position's last
        row used.
      - Data and store order where pieces join (R4, R5), and every row finishing. A row whose
-       second piece joined in its response cycle takes that line from the merge buffer, not from
-       a later response.
+       second piece joined in its response cycle takes that line from its own response, not from
+       a later response on the slot number.
+   * - ``join_drain``
+     - After ``coalesce``: a load row A on lines X and X + 1, with X + 1 answering 60 cycles after
+       its request, and a row B of 8 bytes on X, accepted 1 to R + 7 cycles after A. Then rows A1
+       on X - 1 and X and A2 on X + 1 and X + 2, with X - 1 and X + 2 slow, and a split row B on
+       X and X + 1, accepted 2 to R + 8 cycles after A1. Round trips of 2, 4 and 8, fresh lines in
+       every trial.
+     - The drain bound of 6 cycles on every row (design review L6), 175 rows in all, including
+       the trials in which B's pieces join their slots in the response cycles. The run fails if a
+       sweep does not reach the last cycle in which B joins.
    * - ``faults``
      - A fault with rows in flight. Row 5 faulting while row 3 walks, with the walk answering good
        and faulting (R7). A store held valid across the fault completion (R8) and the sticky flush.
@@ -1156,9 +1169,9 @@ only through ``make bench-test``. The cases named in the table are those of the 
      - At least 990 lines per 1000 cycles up to a round trip of 56, and within 2% of
        (``SLOTS`` + 2) / (R + 2) at 57.
 
-All twelve runs pass in ``signoff run --only bench,coverage,mutants`` on the frozen RTL, with the
-rates given under Sizing and throughput and a largest drain latency of 6 cycles in the ``split``
-run.
+All twelve runs pass in ``signoff run --only bench,coverage,mutants`` on the RTL of release 1.6,
+with the rates given under Sizing and throughput and a largest drain latency of 6 cycles over the
+rows that the ``split`` and ``join_drain`` tests check.
 
 Protocol traces
 ~~~~~~~~~~~~~~~
@@ -1195,7 +1208,7 @@ is accepted, so that the first credit falls at a different point of the allocati
 Mutation and coverage
 ~~~~~~~~~~~~~~~~~~~~~
 
-Coverage and mutants are run with ``signoff run --only bench,coverage,mutants`` on release 1.5's
+Coverage and mutants are run with ``signoff run --only bench,coverage,mutants`` on release 1.6's
 RTL, with the command's own draw of mutants.
 
 .. list-table::
@@ -1206,10 +1219,10 @@ RTL, with the command's own draw of mutants.
      - Result
      - Limit
    * - Line coverage
-     - 99.8% (1,156 of 1,158)
+     - 99.8% (1,175 of 1,177)
      - 90%
    * - Branch coverage
-     - 99.8% (418 of 419)
+     - 99.8% (428 of 429)
      - 90%
    * - Mutants, all logic
      - 27 of 30 caught, survivors 4, 26 and 27
@@ -1220,7 +1233,7 @@ RTL, with the command's own draw of mutants.
 
 Mutants that the command proves equivalent or sets aside by its rules are not counted. The table
 below gives every mutant that survived a first full pass, numbered as in the command's report of
-release 1.5 (the rows of mutants 4, 26 and 27 were first written at release 1.0, where they were
+release 1.6 (the rows of mutants 4, 26 and 27 were first written at release 1.0, where they were
 numbered 5, 26 and 27).
 Each test that kills one was seen to fail on that mutant and to pass without it. The equivalence
 jobs compare a synthesis of the mutated RTL with the RTL from reset, with the macros compared at

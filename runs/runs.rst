@@ -301,3 +301,21 @@ that changed the design or the flow are beside this table.
      - 0
      - 13,954 (A), 13,914 (B) (sign-off); 86,357 (A), 86,056 (B) cells; 62.44% and 65.68% routed
      - Release 1.5
+   * - release 1.6 trials, both revisions: the drain mend in a first form and in its final form
+     - e560ac4 and a first form of its drain change, RTL changed
+     - GDS
+     - +23.3 and +20.1 (A), +24.2 and +27.4 (B) (flow)
+     - +9.5 to +9.6 (flow)
+     - 0
+     - 0
+     - revision A at 63.18% and 62.95%, revision B at 66.17% and 65.92% routed
+     - Release 1.6
+   * - release 1.6, both revisions with ``--release`` from a clean checkout
+     - 9bd6b02
+     - GDS, sign-off, hand-off views
+     - +18.4 (A), +42.9 (B) (sign-off)
+     - +6.2 (A), +6.8 (B) (sign-off)
+     - 0 (79 (A) and 194 (B) entries in the congestion report)
+     - 0
+     - 14,107 (A), 13,983 (B) (sign-off); 89,426 (A), 86,814 (B) cells; 62.95% and 65.92% routed
+     - Release 1.6
