@@ -483,9 +483,10 @@ every other entry. A row of the drain's 64-row table is taken when the row's fir
 and released with its merge entries, and it is reused R + 8 cycles after the row's last piece
 allocates. At one line a cycle the 64 entries and the 64 rows therefore cover every round trip up to
 56 cycles, the top of the accepted slot range. Pieces that join a slot share its entry, and stores
-take none. A row whose last piece joins in the slot's response cycle also lands 6 cycles after
-that response without contention, so a shared entry is released no later than an entry of its own. The staging buffer's 64 entries are indexed by slot number and cover up to 62 slots, more
-than the 58 of the largest build.
+take none. A row whose last piece joins in the slot's response cycle also lands 6 cycles after that
+response without contention, so a shared entry is released no later than an entry of its own. The
+staging buffer's 64 entries are indexed by slot number and cover up to 62 slots, more than the 58 of
+the largest build.
 
 A command context is held from acceptance to completion. At one tile per 16 cycles, eight contexts
 sustain the rate while a context is held at most 128 cycles. A context is held for about the round
@@ -1025,9 +1026,8 @@ Verification
 
 The self-checking testbench drives ``tma`` at its ports as the TMA Interface gives them. It models
 dispatch, the L1 (round trip, jitter, credit gaps, buffer depth, and a slow page or two slow
-lines), the page walker (latency and
-ready rate, with the page table read as it takes a request) and the tile register file (ready rate
-on both ports). A reference inside the testbench advances in dispatch order and checks every
+lines), the page walker (latency and ready rate, with the page table read as it takes a request)
+and the tile register file (ready rate on both ports). A reference inside the testbench advances in dispatch order and checks every
 completion and every tile register write, and memory and the tile registers after each step. The L1 model fails a request sent without a credit, a slot
 number above ``ENTRIES`` - 1, a load slot reused before its response, and a load with a store's
 mask or data. The walker model fails a request taken while a walk is outstanding. In every run the
