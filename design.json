@@ -48,7 +48,7 @@
       "+test=workload",
       "+test=slow_l1 +then=mixed_rate",
       "+test=split +then=split_rate,stale_piece",
-      "+test=coalesce +then=join_drain",
+      "+test=coalesce +then=join_drain,row_table_full",
       "+test=faults +then=walk_faults,lookahead_causes",
       "+test=tlb +then=replacement",
       "+test=scoreboard",

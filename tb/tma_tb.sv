@@ -290,6 +290,7 @@ module tma_tb;
   int unsigned response_edge [logic [45:0]];
   int unsigned drain_latency_max = 0;
   int unsigned drain_latency_rows = 0;
+  int unsigned tile_writes = 0;
   string latency_label = "";
   logic measuring = 1'b0;
   int unsigned request_edges [$];
@@ -570,6 +571,7 @@ module tma_tb;
       return;
     end
     w = expected_writes[index].pop_front();
+    tile_writes++;
     if (writes_left.exists(w.seq))
       writes_left[w.seq]--;
     if (trf_wr_data !== w.data)
@@ -2303,6 +2305,118 @@ module tma_tb;
     check_all("join drain");
   endtask
 
+  // load requests from the request of one slow line to its response, less the other line of its row
+  logic [45:0] slow_row_line = '1;
+  logic [45:0] slow_row_other = '1;
+  logic slow_row_requested = 1'b0;
+  logic slow_row_answered = 1'b0;
+  logic [5:0] slow_row_slot = '0;
+  int unsigned requests_behind = 0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b1 && slow_row_line != '1 && !slow_row_answered) begin
+      if (slow_row_requested && l1_rsp_valid === 1'b1 && l1_rsp_slot === slow_row_slot) begin
+        slow_row_answered = 1'b1;
+      end else if (l1_req_valid === 1'b1 && l1_req_store === 1'b0) begin
+        if (!slow_row_requested && l1_req_addr === slow_row_line) begin
+          slow_row_requested = 1'b1;
+          slow_row_slot = l1_req_slot;
+        end else if (slow_row_requested && l1_req_addr !== slow_row_other) begin
+          requests_behind++;
+        end
+      end
+    end
+
+  // a load row S waits for a slow line while five tiles of 16 rows on fresh lines follow it. The
+  // drain's row table holds 64 rows and its head passes only rows that have landed, so exactly 63
+  // of the rows behind S reach the cache before its line returns, and the rest wait for S to land.
+  // S is put at several positions of the table, on one line or split with either piece slow.
+  task automatic run_row_table_full();
+    int positions [5];
+    int shapes [5];
+    string shapes_text [3];
+    logic [47:0] region;
+    packet_t packet;
+    string label;
+    int count;
+    int unsigned start;
+    int unsigned writes_before;
+    int round_trip_before;
+    int jitter_before;
+    logic [45:0] slow_lines_before [0:1];
+    int slow_extra_before;
+
+    positions = '{0, 37, 63, 20, 50};
+    shapes = '{0, 0, 0, 1, 2};
+    shapes_text = '{"row on one line", "split row, piece 0 slow", "split row, piece 1 slow"};
+    round_trip_before = l1_round_trip;
+    jitter_before = l1_jitter;
+    slow_lines_before = l1_slow_lines;
+    slow_extra_before = l1_slow_line_extra;
+
+    // the table takes its 64th row only in the cycle after another row, so the rows behind S must
+    // come one a cycle, which a round trip of 4 gives with S holding one or two slots
+    l1_round_trip = 4;
+    l1_jitter = 0;
+    l1_slow_line_extra = 200;
+    writes_before = tile_writes;
+
+    for (int trial = 0; trial < 5; trial++) begin
+      region = 48'h0000_0700_0000 + 48'(trial * 16384);
+      label = $sformatf("%s at table position %0d", shapes_text[shapes[trial]], positions[trial]);
+      wait_idle();
+      reset_engine();
+
+      // rows ahead take the table up to the position
+      for (int done = 0; done < positions[trial]; done += count) begin
+        count = (positions[trial] - done < 16) ? positions[trial] - done : 16;
+        send(load_packet(region + 48'h3000 + 48'(done * 64), 64, count, 64, 6));
+      end
+      wait_idle();
+
+      // S, then 80 rows on the next two pages
+      if (shapes[trial] == 0) begin
+        packet = load_packet(region, 0, 1, 64, 0);
+        slow_row_line = line_of(region);
+        slow_row_other = '1;
+      end else begin
+        packet = load_packet(region + 48'd32, 0, 1, 64, 0);
+        slow_row_line = line_of(shapes[trial] == 1 ? region : region + 48'd64);
+        slow_row_other = line_of(shapes[trial] == 1 ? region + 48'd64 : region);
+      end
+      packet.check_latency = 1'b1;
+      l1_slow_lines[0] = slow_row_line;
+      slow_row_requested = 1'b0;
+      slow_row_answered = 1'b0;
+      requests_behind = 0;
+      send(packet);
+      for (int t = 0; t < 5; t++)
+        send(load_packet(region + 48'h1000 + 48'(t * 1024), 64, 16, 64, t + 1));
+
+      start = now;
+      while (!slow_row_answered && now < start + 2000)
+        @(posedge clk);
+      if (!slow_row_answered)
+        report_error($sformatf("row table full, %s: the slow line was %s", label,
+                               slow_row_requested ? "not answered" : "never requested"));
+      else if (requests_behind > 63)
+        report_error($sformatf("row table full, %s: %0d load requests behind S while its line was out, %s",
+                               label, requests_behind, "the drain's row table holds S and 63 more"));
+      else if (requests_behind < 63)
+        report_error($sformatf("row table full, %s: only %0d load requests behind S while its line was out, %s",
+                               label, requests_behind, "so the table did not fill"));
+      $display("row_table_full: %s, %0d requests behind S while it waited", label, requests_behind);
+      slow_row_line = '1;
+      check_all(label);
+    end
+
+    l1_slow_lines = slow_lines_before;
+    l1_slow_line_extra = slow_extra_before;
+    l1_round_trip = round_trip_before;
+    l1_jitter = jitter_before;
+    $display("row_table_full: %0d rows checked", tile_writes - writes_before);
+  endtask
+
   // a store row W walks page P, whose entry lets stores write and denies loads. Behind it, row F
   // has faulted at lookup on a store entry without write permission, and a load row D further back
   // waits for W's walk and takes a read fault as it answers. D is killed with F, so F reports its
@@ -2580,6 +2694,7 @@ module tma_tb;
       "mixed_rate": run_mixed_rate();
       "largest": run_largest();
       "join_drain": run_join_drain();
+      "row_table_full": run_row_table_full();
       "lookahead_causes": run_lookahead_causes();
       "stale_piece": run_stale_piece();
       default: report_error($sformatf("unknown test %s", name));
