@@ -482,11 +482,15 @@ taken: R + 8 for piece 0 of a split row, whose row waits for the response to pie
 every other entry. A row of the drain's 64-row table is taken when the row's first piece is recorded
 and released with its merge entries, and it is reused R + 8 cycles after the row's last piece
 allocates. At one line a cycle the 64 entries and the 64 rows therefore cover every round trip up to
-56 cycles, the top of the accepted slot range. Pieces that join a slot share its entry, and stores
-take none. A row whose last piece joins in the slot's response cycle also lands 6 cycles after that
-response without contention, so a shared entry is released no later than an entry of its own. The
-staging buffer's 64 entries are indexed by slot number and cover up to 62 slots, more than the 58 of
-the largest build.
+56 cycles, the top of the accepted slot range. Rows are taken in table order, and the table's head
+passes only released rows, so a row that waits for its line holds back the reuse of every row behind
+it. The allocation stage sees the table's room a cycle late and keeps a row free for a row that may
+be on its way, so the table holds 64 rows, and 63 rows behind a waiting row have their lines
+requested, only when load rows allocate in consecutive cycles. Pieces that join a slot share its
+entry, and stores take none. A row whose last piece joins in the slot's response cycle also lands 6
+cycles after that response without contention, so a shared entry is released no later than an entry
+of its own. The staging buffer's 64 entries are indexed by slot number and cover up to 62 slots,
+more than the 58 of the largest build.
 
 A command context is held from acceptance to completion. At one tile per 16 cycles, eight contexts
 sustain the rate while a context is held at most 128 cycles. A context is held for about the round
@@ -1036,9 +1040,9 @@ valid and ready outputs must be known after reset and low during it. A run is ch
 the engine. ``signoff run --only lock,design,bench`` runs all twelve, ``backpressure`` with seed 3
 and ``random`` with seed 7, and five of them with further tests: ``faults`` then ``walk_faults``
 and ``lookahead_causes``, ``tlb`` then ``replacement``, ``split`` then ``split_rate`` and
-``stale_piece``, ``slow_l1`` then ``mixed_rate``, and ``coalesce`` then ``join_drain``. The
-``largest`` test needs the 56-slot build and runs only through ``make bench-largest``. The cases
-named in the table are those of the Design Review.
+``stale_piece``, ``slow_l1`` then ``mixed_rate``, and ``coalesce`` then ``join_drain`` and
+``row_table_full``. The ``largest`` test needs the 56-slot build and runs only through
+``make bench-largest``. The cases named in the table are those of the Design Review.
 
 .. list-table::
    :header-rows: 1
@@ -1097,6 +1101,14 @@ named in the table are those of the Design Review.
      - The drain bound of 6 cycles on every row (design review L6), 175 rows in all, including
        the trials in which B's pieces join their slots in the response cycles. The run fails if a
        sweep does not reach the last cycle in which B joins.
+   * - ``row_table_full``
+     - After ``join_drain``: a load row S whose line answers 200 cycles late, then five tiles of 16
+       aligned 64-byte load rows at stride 64 on fresh lines, at a round trip of 4. S at positions
+       0, 37 and 63 of the drain's row table on one line, and split at 20 and 50 with piece 0 or
+       piece 1 slow, each after a reset.
+     - Exactly 63 load requests behind S between S's request and its response, since the table
+       holds S and 63 more, and fewer fail as a sign that the table did not fill. The data and
+       completion of every row, 575 in all, and the drain bound on S.
    * - ``faults``
      - A fault with rows in flight. Row 5 faulting while row 3 walks, with the walk answering good
        and faulting (R7). A store held valid across the fault completion (R8) and the sticky flush.
@@ -1169,9 +1181,10 @@ named in the table are those of the Design Review.
      - At least 990 lines per 1000 cycles up to a round trip of 56, and within 2% of
        (``SLOTS`` + 2) / (R + 2) at 57.
 
-All twelve runs pass in ``signoff run --only bench,coverage,mutants`` on the RTL of release 1.6,
-with the rates given under Sizing and throughput and a largest drain latency of 6 cycles over the
-rows that the ``split`` and ``join_drain`` tests check.
+All twelve runs, with ``row_table_full`` in the ``coalesce`` run, pass in
+``signoff run --only bench,coverage,mutants`` on the RTL of release 1.6, with the rates given
+under Sizing and throughput and a largest drain latency of 6 cycles over the rows that the
+``split``, ``join_drain`` and ``row_table_full`` tests check.
 
 Protocol traces
 ~~~~~~~~~~~~~~~
@@ -1209,7 +1222,8 @@ Mutation and coverage
 ~~~~~~~~~~~~~~~~~~~~~
 
 Coverage and mutants are run with ``signoff run --only bench,coverage,mutants`` on release 1.6's
-RTL, with the command's own draw of mutants.
+RTL, with the command's own draw of mutants. Adding ``row_table_full`` to the testbench after the
+release left every figure of the table below unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -1297,6 +1311,14 @@ their pins, and are run by ``tools/mutant_equivalence.py``.
      - Slot queue, line 383: a store slot freed from the fast path or the staging read is not
        marked invalid.
      - Survives, not analysed. The slot stays valid and closed until it is allocated again.
+
+A one-line fault outside the command's draw passed every run of release 1.6. It compares
+``done_row`` with the drain table's head by ``!=`` in ``head_leaving``, so the head steps past a
+waiting row whenever a younger row lands, and the tail later writes over that row's entry. The
+``row_table_full`` test kills it. In the sign-off bench the drain's assertion that a row is taken
+only in a free entry stops the ``coalesce`` run when the 64th row behind the waiting row is
+recorded. With assertions off in the simulator, the test counts 80 load requests behind the
+waiting row instead of 63, and the waiting row's command never completes.
 
 The testbench leaves some things to other checks or does not yet do them:
 
