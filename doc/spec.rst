@@ -1222,8 +1222,8 @@ Mutation and coverage
 ~~~~~~~~~~~~~~~~~~~~~
 
 Coverage and mutants are run with ``signoff run --only bench,coverage,mutants`` on release 1.6's
-RTL, with the command's own draw of mutants. Adding ``row_table_full`` to the testbench after the
-release left every figure of the table below unchanged.
+RTL, with the command's own draw of mutants. The figures are the same with and without the
+``row_table_full`` test.
 
 .. list-table::
    :header-rows: 1
@@ -1312,9 +1312,9 @@ their pins, and are run by ``tools/mutant_equivalence.py``.
        marked invalid.
      - Survives, not analysed. The slot stays valid and closed until it is allocated again.
 
-A one-line fault outside the command's draw passed every run of release 1.6. It compares
-``done_row`` with the drain table's head by ``!=`` in ``head_leaving``, so the head steps past a
-waiting row whenever a younger row lands, and the tail later writes over that row's entry. The
+A one-line fault outside the command's draw compares ``done_row`` with the drain table's head by
+``!=`` in ``head_leaving``, so the head steps past a waiting row whenever a younger row lands, and
+the tail later writes over that row's entry. Of the twelve runs only the ``coalesce`` run's
 ``row_table_full`` test kills it. In the sign-off bench the drain's assertion that a row is taken
 only in a free entry stops the ``coalesce`` run when the 64th row behind the waiting row is
 recorded. With assertions off in the simulator, the test counts 80 load requests behind the
